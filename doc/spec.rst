@@ -1,0 +1,254 @@
+.. ===========================================================================
+.. spec.rst
+.. Specification and implementation plan of crsic
+.. ===========================================================================
+
+==================================
+Morpeth-CRSIC block specification
+==================================
+
+1 Design
+========
+
+Morpeth-CRSIC (module and sign-off level ``crsic``) is the joint multi-cell
+CRS interference canceller of one LTE downlink carrier engine. It is
+hardened flat on ASAP7 at 1105.92 MHz (904 ps), and the chip carries four
+copies. For every pilot tone of antenna ports 0 and 1 it solves for the
+channels of the serving cell and of up to two interferers that share its
+pilot tones, averages and filters the estimates, subtracts the interferers'
+reconstructed pilots and sends the cleaned serving pilot with the serving
+estimate. Ports, packets, reset and ordering are given in the interface
+specification (doc/interface.rst).
+
+2 Units and pipeline
+====================
+
+2.1 Pipeline
+------------
+
+The block is one in-order pipeline running west to east. Each stage has a
+valid bit, and one global advance signal moves every stage at once. The
+advance is computed from registered state only (egress skid occupancy and
+posted-write buffer occupancy), never from a port. Valid bits and control
+state are clocked every cycle and cleared by reset. Data registers sit
+behind clock gates enabled by the incoming valid bit and the advance.
+
+A token is a pilot or a status packet. The window issues a token only in an
+advancing cycle in which the phase bit, which toggles on every advance, is
+0. Tokens are therefore at least two stages apart, and a token sits in stage
+s only in cycles in which the phase equals s mod 2. Memory accesses are tied
+to stage parity (section 5), so that two stages of opposite parity never
+access one macro in the same cycle.
+
+2.2 Units
+---------
+
+The units are listed in pipeline order. The stage counts are those of the
+RTL. The cell counts are estimates until the first synthesis.
+
+.. table:: Units
+
+   ================= =========================================== ===========
+   Unit              Function                                    Stages
+   ================= =========================================== ===========
+   ingress           input registers, two-entry skid, in_ready   2
+   pilot generator   Gold sequences and QPSK pilots of three     parallel
+                     cells, current and previous CRS symbol
+   window            three-tone window per port, tone memory     1
+   solver            correlator, loading, pivot chain, delay     44
+                     line of the right-hand sides, LANES
+                     substitution lanes
+   filter            RB average, recursion, residual, state      4
+                     memory schedule
+   canceller         tone read-back, subtraction, scaling        3
+   egress            output register, two skid entries, status   2
+   ================= =========================================== ===========
+
+LANES, the number of substitution lanes, is 2. A lane solves one antenna a
+cycle, so a pilot takes 4/LANES = 2 cycles in the lanes, which is also the
+spacing of tokens.
+
+3 Algorithm and number formats
+==============================
+
+This section defines every result bit for bit. The Python model (model/)
+implements it and is the reference for the RTL.
+
+3.1 Conventions
+---------------
+
+Values are integers with an implied number of fraction bits, written sW QF
+(signed, W bits, F fraction bits) or uW QF (unsigned). The following
+operators are used.
+
+.. table:: Operators
+
+   ================ ==========================================================
+   Operator         Definition
+   ================ ==========================================================
+   rnd(x, k)        sign(x) * floor((abs(x) + 2^(k-1)) / 2^k) for k > 0, and
+                    x for k = 0: divide by 2^k, round to nearest, ties away
+                    from zero
+   sat(x, W)        clamp x to [-2^(W-1), 2^(W-1) - 1]
+   usat(x, W)       clamp x to [0, 2^W - 1]
+   clampd(x)        clamp x to [D_MIN, 2^17 - 1]
+   ================ ==========================================================
+
+A complex product is formed exactly, and each of its real and imaginary
+parts is then rounded once. A saturation of a complex value applies to each
+part. Sums are exact unless a format is named.
+
+3.2 Pilots
+----------
+
+The pilots are those of 3GPP TS 36.211, Physical channels and modulation,
+section 6.10.1 (cell-specific reference signals), with the pseudo-random
+sequence of section 7.2. For cell ID N, slot ns, symbol l and N_CP from the
+header:
+
+* c_init = 2^10 * (7 * (ns + 1) + l + 1) * (2N + 1) + 2N + N_CP
+* x1(0) = 1, x1(1..30) = 0, x1(n+31) = x1(n+3) xor x1(n)
+* x2(0..30) = bits of c_init, x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor
+  x2(n)
+* c(n) = x1(n + 1600) xor x2(n + 1600)
+
+Pilot m (0 to 199) of a 20 MHz carrier uses m' = m + 10. Its bits are
+c(2m') and c(2m'+1), and the pilot used by the block is
+x = (1 - 2c(2m')) + j(1 - 2c(2m'+1)), which is sqrt(2) times the
+transmitted unit-power pilot. Both antenna ports use the same x for one m.
+The cells are numbered 0 (serving), 1 and 2 (interferers). The pilot of an
+inactive cell is 0 in every equation and in the canceller. The previous
+CRS symbol's pilots are those of its own header (interface specification,
+section 6.4).
+
+3.3 Equations
+-------------
+
+Pilot m of port p has equations e = 0, 1, 2 from the current tones
+t_e = s + e, s = min(max(m-1, 0), 197), and equation 3 from the previous
+symbol's tone m when it is used (E = 4), else E = 3. For equation e, cell c
+and antenna a, x(c, e) is the pilot of cell c at that tone and symbol, and
+y(e, a) the received sample (s16 Q13). An unused equation 3 has x = 0.
+
+* G(a, b) = sum over e of conj(x(a, e)) * x(b, e): Gaussian integers, with
+  G(c, c) = 2E for an active cell and 0 for an inactive one.
+* b(c, a) = sum over e of conj(x(c, e)) * y(e, a): s20 Q13, exact. The
+  sum reaches +2^18 when every sample is -1 - j in full scale and x = -1 - j,
+  so 19 bits are not enough.
+
+3.4 Loading
+-----------
+
+The residual entry of cell c holds R(c, a), u16 Q12, for antennas 0 to 3.
+The loading is lambda(c) = max(floor, usat(rnd(R(c,0) + R(c,1) + R(c,2) +
+R(c,3), 2), 16)) when the cell's state is valid, and floor otherwise
+(u16 Q12). Both pilots of one resource block (RB) and port use the entry as
+it was before the RB's update.
+
+The loaded matrix A is in Q12: A(c, c) = G(c, c) * 2^12 + lambda(c), and
+A(a, b) = G(a, b) * 2^12 for a different from b. The solve works on 1-based
+names below: cell 0 is row 1, cell 1 row 2, cell 2 row 3, and A21 is
+A(1, 0).
+
+3.5 Reciprocal
+--------------
+
+recip(d) takes d (u17 Q12, d at least D_MIN) and returns a mantissa
+reciprocal rm (u16 Q15) and an exponent n.
+
+* n is the bit index of the leading one of d (9 to 16).
+* u = d * 2^(16-n), so that 2^16 <= u < 2^17 (Q16 of a value in [1, 2)).
+* i = bits 15 to 10 of u, and s = SEED[i] (u12 Q11), where
+  SEED[i] = floor((2^19 / (129 + 2i) + 1) / 2) in exact rational
+  arithmetic, which rounds 2^18 / (129 + 2i) to nearest.
+* p = rnd(u * s, 11), e = 2^17 - p, rm = rnd(s * e, 12).
+
+A value v in any format Q divided by d is div(v, d) = rnd(v * rm, n + 3) in
+the same format Q.
+
+D_MIN is 512 (1/8 in Q12), so that n is at least 9 and 1/d is at most 8.
+The pivot of an inactive cell, of collinear pilot columns or of an all-zero
+input is clamped to D_MIN and stays finite.
+
+3.6 Factorisation
+-----------------
+
+The Hermitian LDL factorisation A = L D L^H is formed as follows (Q12).
+
+.. table:: Pivot chain
+
+   ======= ===================================================== ==========
+   Value   Definition                                            Format
+   ======= ===================================================== ==========
+   d1      clampd(A11)                                           u17 Q12
+   rm1 n1  recip(d1)                                             u16 Q15
+   l21     sat(div(A21, d1), 16)                                 s16 Q12
+   l31     sat(div(A31, d1), 16)                                 s16 Q12
+   q2      rnd(re(l21) re(A21) + im(l21) im(A21), 12)            exact
+   d2      clampd(A22 - q2)                                      u17 Q12
+   t       sat(A32 - rnd(l31 * conj(A21), 12), 20)               s20 Q12
+   rm2 n2  recip(d2)                                             u16 Q15
+   l32     sat(div(t, d2), 20)                                   s20 Q12
+   q3      rnd(re(l31) re(A31) + im(l31) im(A31), 12) +
+           rnd(re(l32) re(t) + im(l32) im(t), 12)                exact
+   d3      clampd(A33 - q3)                                      u17 Q12
+   rm3 n3  recip(d3)                                             u16 Q15
+   ======= ===================================================== ==========
+
+3.7 Substitution
+----------------
+
+Each antenna a is solved on its own, with b1 = b(0, a), b2 = b(1, a) and
+b3 = b(2, a).
+
+.. table:: Substitution
+
+   ======= ===================================================== ==========
+   Value   Definition                                            Format
+   ======= ===================================================== ==========
+   z1      b1                                                    s20 Q13
+   z2      sat(b2 - rnd(l21 * z1, 12), 20)                       s20 Q13
+   z3      sat(b3 - rnd(l31 * z1, 12) - rnd(l32 * z2, 12), 20)   s20 Q13
+   wk      sat(div(zk, dk), 20), k = 1, 2, 3                     s20 Q13
+   h3      w3                                                    s20 Q13
+   h2      sat(w2 - rnd(conj(l32) * h3, 12), 20)                 s20 Q13
+   h1      sat(w1 - rnd(conj(l21) * h2, 12)
+           - rnd(conj(l31) * h3, 12), 20)                        s20 Q13
+   est     sat(hk, 16) for cells 0, 1, 2                         s16 Q13
+   ======= ===================================================== ==========
+
+The estimate is h / sqrt(2) of the true channel, because the pilots are
+sqrt(2) times the transmitted ones.
+
+3.8 Filter
+----------
+
+For each cell c and antenna a, with f_old and R_old the entries of the
+pilot's RB (index 2 * RB + p, RB = m / 2) before its update:
+
+* avg = est(m) for the first pilot of the RB (m even), and
+  rnd(est(m-1) + est(m), 1) for the second (s16 Q13).
+* With the cell's state valid: f_out = sat(f_old + rnd(avg - f_old,
+  est_shift), 16), d = avg - f_old, dsq = usat(rnd(re(d)^2 + im(d)^2, 14),
+  16) and R_new = R_old + rnd(dsq - R_old, res_shift).
+* With the state invalid: f_out = avg and R_new = 0.
+* The second pilot writes f_out to the estimate entry and R_new to the
+  residual entry. The first pilot writes nothing. A lone first pilot (its RB
+  has no second pilot in the symbol) therefore leaves the entry unchanged.
+
+3.9 Canceller and output
+------------------------
+
+For antenna a, with y the pilot's own tone m:
+
+* clean = sat(y - x(1, m) * f_out(1) - x(2, m) * f_out(2), 16), exact
+  complex products with x of an inactive cell 0 (s16 Q13).
+* serving = sat(rnd(f_out(0) * 23170, 14), 16), where 23170 is sqrt(2) in
+  u16 Q14 (s16 Q13).
+
+3.10 Memory words
+-----------------
+
+Each memory word packs antenna a at bits [32a+31:32a] with I low and Q high
+(tone and estimate entries), or R(c, a) at bits [16a+15:16a] (residual
+entries).
