@@ -188,7 +188,8 @@ stream order with the pilots.
    ======== =========== =====================================================
 
 All other bits are zero. A configuration status carries the header fields
-of the last symbol that was opened (zero after reset).
+of the last symbol that was opened (zero after reset), and error, prev and
+pilots are 0. A stored n_int of 3 is reported as 2.
 
 5 Flow control
 ==============
@@ -224,6 +225,8 @@ followed by port 1 pilots 198 and 199. The symbol status follows.
 The latency of a pilot is counted from the edge at which tone s+2 of its
 window is transferred on the ingress to the edge at which the cleaned pilot
 is transferred on the egress, with out_ready high. It is at most 64 cycles.
+A pilot emitted at an error close (section 6.2) is counted from the
+transfer of the beat that closed the symbol.
 
 6.2 Symbols
 -----------
@@ -243,9 +246,12 @@ pilot beat, and only it, has the last flag. It closes with an error:
 
 At an error close, each port that has received three tones or more (K
 tones) emits its pending pilot K-1 with the window K-3 to K-1, port 0 first.
-A port with fewer than three tones emits nothing and writes no state. The
-pilots emitted at the close carry the error flag. The symbol status follows
-the last of them.
+A port with fewer than three tones emits nothing and writes no state, and a
+port with all 200 tones has nothing pending. Only the pilots emitted at the
+close carry the error flag, so the pilots of a symbol that closes at its
+400th beat without the last flag carry none. The symbol status follows the
+last of them. Pilot beats after the 400th are dropped (section 6.3). The
+last flag of a header, configuration or reserved beat is ignored.
 
 6.3 Dropped beats
 -----------------
@@ -265,7 +271,8 @@ tone of pilot m is used only when all of the following hold at the header:
 * that symbol's header is the CRS symbol just before the new one: for
   normal CP, (ns, 4) precedes (ns+1 mod 20, 0) and (ns, 0) precedes
   (ns, 4); for extended CP the second CRS symbol is l = 3,
-* the header's cyclic prefix equals the last symbol's,
+* the header's cyclic prefix equals the last symbol's (the slot after
+  slot 19 is 0, and after any higher value ns + 1 modulo 32),
 * the configuration applied at this header has the same cell IDs and the
   same number of active interferers as the last symbol's.
 
@@ -279,8 +286,10 @@ is accepted and set again when the symbol closes error-free.
 Each cell has a state-valid flag for its stored estimates and residuals. It
 is cleared by reset, when the cell's ID changes, and when the cell is
 inactive after a header. It is set for each active cell when a symbol
-closes error-free. While a cell's flag is clear, its recursion takes the
-fresh estimate and its loading is the configured floor.
+closes error-free. A pilot uses the flags as they stand after its own
+symbol's header, so the update at a close never reaches pilots of that
+symbol that are still in flight. While a cell's flag is clear, its recursion
+takes the fresh estimate and its loading is the configured floor.
 
 An inactive interferer has no pilot in any equation, its estimate is zero
 and it contributes nothing to the cleaned pilot.

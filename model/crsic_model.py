@@ -390,6 +390,7 @@ class Crsic:
             self._config_status()
         elif kind == TAG_HEADER:
             if self.open:
+                self.closing_beat = index
                 self._close(error=True)
             self._open(Header.from_data(data))
         elif not self.open:
@@ -437,6 +438,7 @@ class Crsic:
         self.tone_beat[port][m] = index
         self.received[port] += 1
         self.count += 1
+        self.closing_beat = index
 
         if m == 2:
             self._pilot(port, 0, 0, False)
@@ -576,7 +578,11 @@ class Crsic:
         last = int(port == 1 and m == 199)
         tag = (port << 2) | (m << 3) | (last << 11) | (int(error) << 12) | (int(self.symbol_prev) << 13)
         data = pack_antennas(clean) | (pack_antennas(serving) << 128)
-        ref = self.tone_beat[port][start + 2]
+        # a pilot finished at an error close counts from the closing beat
+        if error:
+            ref = self.closing_beat
+        else:
+            ref = self.tone_beat[port][start + 2]
         self.out.append(("beat", tag, data, ref))
 
         if self.record:

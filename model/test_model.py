@@ -366,10 +366,11 @@ def test_error_closes():
     out = beats(block)
     pilots = [(tag_fields(t)["port"], tag_fields(t)["tone"], tag_fields(t)["error"], ref)
               for _, t, d, ref in out if t & 3 == 0]
-    # headers at beats 0, 2, 5, 9, 14, 20 and 27
-    assert pilots == [(0, 0, 0, 19), (0, 1, 0, 19), (0, 2, 1, 19),
+    # headers at beats 0, 2, 5, 9, 14, 20 and 27; pilots finished at a close
+    # count their latency from the closing header
+    assert pilots == [(0, 0, 0, 19), (0, 1, 0, 19), (0, 2, 1, 20),
                       (0, 0, 0, 25), (0, 1, 0, 25), (1, 0, 0, 26), (1, 1, 0, 26),
-                      (0, 2, 1, 25), (1, 2, 1, 26)]
+                      (0, 2, 1, 27), (1, 2, 1, 27)]
     statuses = [status_fields(d) for _, t, d, ref in out if t & 3 == 1]
     assert [s["pilots"] for s in statuses] == [1, 2, 3, 4, 5, 6]
     assert all(s["error"] == 1 and s["state_valid"] == 0 for s in statuses)
