@@ -270,9 +270,9 @@ tone of pilot m is used only when all of the following hold at the header:
 * the last symbol closed error-free,
 * that symbol's header is the CRS symbol just before the new one: for
   normal CP, (ns, 4) precedes (ns+1 mod 20, 0) and (ns, 0) precedes
-  (ns, 4); for extended CP the second CRS symbol is l = 3,
-* the header's cyclic prefix equals the last symbol's (the slot after
-  slot 19 is 0, and after any higher value ns + 1 modulo 32),
+  (ns, 4); for extended CP the second CRS symbol is l = 3. The slot after
+  slot 19 is 0, and after a higher value it is ns + 1 modulo 32,
+* the header's cyclic prefix equals the last symbol's,
 * the configuration applied at this header has the same cell IDs and the
   same number of active interferers as the last symbol's.
 
