@@ -1,0 +1,182 @@
+// ===========================================================================
+// crsic_egress.v
+// Output register, skid entries and status queue
+// ===========================================================================
+
+module crsic_egress (
+    input  wire          clk,
+    input  wire          reset_n,
+    input  wire          stop_n,
+    input  wire          scan_en,
+    input  wire          advance,
+
+    input  wire          valid_7,
+    input  wire [15:0]   info_7,
+    input  wire [255:0]  result_7,
+
+    input  wire          status_issued,
+    input  wire [68:0]   status_word,
+    output wire          queue_full,
+
+    output wire          skid_busy,
+    output wire          token_done,
+
+    output reg           out_valid,
+    input  wire          out_ready,
+    output reg  [255:0]  out_data,
+    output reg  [15:0]   out_tag
+);
+
+    // -----------------------------------------------------------------------
+    // Status queue
+    // -----------------------------------------------------------------------
+    wire [275:0] queue;
+    reg  [2:0]  queue_count;
+    reg  [1:0]  queue_write;
+    reg  [1:0]  queue_read;
+    wire        incoming    = advance & valid_7;
+    wire        status_in   = incoming & info_7[0];
+    wire [68:0] status      = queue[69*queue_read +: 69];
+
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_queue
+            wire        clk_entry;
+            reg  [68:0] entry;
+
+            crsic_clock_gate u_gate_entry (
+                .clk         (clk),
+                .enable      (status_issued & (queue_write == q)),
+                .test_enable (scan_en),
+                .gated_clk   (clk_entry)
+            );
+
+            always @(posedge clk_entry) begin
+                entry <= status_word;
+            end
+
+            assign queue[69*q +: 69] = entry;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            queue_count <= 3'd0;
+            queue_write <= 2'd0;
+            queue_read  <= 2'd0;
+        end else begin
+            queue_count <= queue_count + {2'd0, status_issued} - {2'd0, status_in};
+            queue_write <= queue_write + {1'b0, status_issued};
+            queue_read  <= queue_read + {1'b0, status_in};
+        end
+    end
+
+    assign queue_full = (queue_count == 3'd4);
+
+    // -----------------------------------------------------------------------
+    // Beat
+    // -----------------------------------------------------------------------
+    wire         pilot_last = info_7[1] & (info_7[9:2] == 8'd199);
+    wire [15:0]  pilot_tag  = {2'd0, info_7[11], info_7[10], pilot_last, info_7[9:2], info_7[1], 2'd0};
+    wire [15:0]  status_tag = {3'd0, status[1], 1'b1, 8'd0, 1'b0, 2'd1};
+    wire [255:0] status_data;
+
+    // {state_valid, n_int, ids, ext_cp, l, ns, dropped, pilots, prev, error, kind}
+    assign status_data = {137'd0,
+                          status[68:66], 2'd0, status[65:64],
+                          7'd0, status[63:55], 7'd0, status[54:46], 7'd0, status[45:37],
+                          4'd0, status[36], status[35:33], 3'd0, status[32:28],
+                          status[27:12], 7'd0, status[11:3],
+                          12'd0, status[2], status[1], 1'b0, status[0]};
+
+    wire [271:0] beat = info_7[0] ? {status_tag, status_data} : {pilot_tag, result_7};
+
+    // -----------------------------------------------------------------------
+    // Skid entries
+    // -----------------------------------------------------------------------
+    reg  [1:0]   skid_count;
+    reg          skid_write;
+    reg          skid_read;
+    reg  [271:0] skid_0;
+    reg  [271:0] skid_1;
+    wire         clk_skid_0;
+    wire         clk_skid_1;
+    wire         skid_push;
+    wire         skid_pop;
+    wire [271:0] skid_head = skid_read ? skid_1 : skid_0;
+
+    crsic_clock_gate u_gate_skid_0 (
+        .clk         (clk),
+        .enable      (skid_push & ~skid_write),
+        .test_enable (scan_en),
+        .gated_clk   (clk_skid_0)
+    );
+
+    crsic_clock_gate u_gate_skid_1 (
+        .clk         (clk),
+        .enable      (skid_push & skid_write),
+        .test_enable (scan_en),
+        .gated_clk   (clk_skid_1)
+    );
+
+    always @(posedge clk_skid_0) begin
+        skid_0 <= beat;
+    end
+
+    always @(posedge clk_skid_1) begin
+        skid_1 <= beat;
+    end
+
+    assign skid_busy = (skid_count != 2'd0);
+
+    // -----------------------------------------------------------------------
+    // Output register
+    // -----------------------------------------------------------------------
+    // out_ready acts on this register and the skid only, so that a stalled
+    // beat stays shown. The pipeline sees nothing but the skid occupancy.
+    wire taken    = out_valid & out_ready;
+    wire can_load = ~out_valid | out_ready;
+    wire load     = can_load & (skid_busy | incoming);
+    wire clk_out;
+
+    assign skid_push  = incoming & ~(can_load & ~skid_busy);
+    assign skid_pop   = load & skid_busy;
+    assign token_done = taken;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            out_valid  <= 1'b0;
+            skid_count <= 2'd0;
+            skid_write <= 1'b0;
+            skid_read  <= 1'b0;
+        end else begin
+            out_valid  <= stop_n & (load | (out_valid & ~out_ready));
+            skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+            skid_write <= skid_write ^ skid_push;
+            skid_read  <= skid_read ^ skid_pop;
+        end
+    end
+
+    crsic_clock_gate u_gate_out (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_out)
+    );
+
+    always @(posedge clk_out) begin
+        {out_tag, out_data} <= skid_busy ? skid_head : beat;
+    end
+
+    // -----------------------------------------------------------------------
+    // Checks
+    // -----------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (!(skid_push & (skid_count == 2'd2) & ~skid_pop));
+            assert (!(status_issued & queue_full & ~status_in));
+            assert (!(status_in & (queue_count == 3'd0)));
+        end
+    end
+
+endmodule

@@ -1,0 +1,236 @@
+// ===========================================================================
+// crsic_solver.v
+// Joint channel solver of three cells
+// ===========================================================================
+
+module crsic_solver #(
+    parameter LANES = 2
+) (
+    input  wire         clk,
+    input  wire         reset_n,
+    input  wire         scan_en,
+    input  wire         advance,
+    input  wire         in_valid,
+    input  wire [15:0]  in_info,
+    input  wire [2:0]   in_active,
+    input  wire         in_prev,
+    input  wire [23:0]  in_pilot,
+    input  wire [511:0] in_y,
+    input  wire [47:0]  loading,
+    output wire         out_valid,
+    output wire [15:0]  out_info,
+    output wire [383:0] out_est
+);
+
+    // -----------------------------------------------------------------------
+    // Pipeline positions
+    // -----------------------------------------------------------------------
+
+    // The lanes start at position LANE_START with antennas 0 and 1 and take
+    // antennas 2 and 3 one position later, so a token needs 4 / LANES = 2
+    // positions there. Only LANES = 2 is supported.
+    localparam LANE_START = 24;
+    localparam LATENCY    = 40;
+
+    reg  [LATENCY:1] valid;
+    wire [LATENCY:0] valid_in = {valid, in_valid};
+    wire [LATENCY:1] load     = valid_in[LATENCY-1:0] & {LATENCY{advance}};
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            valid <= {LATENCY{1'b0}};
+        end else if (advance) begin
+            valid <= valid_in[LATENCY-1:0];
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Token information, one register per two positions
+    // -----------------------------------------------------------------------
+
+    genvar g;
+    generate
+        for (g = 0; g < LATENCY / 2; g = g + 1) begin : info
+            wire       info_clk;
+            reg [15:0] value;
+
+            crsic_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load[2 * g + 1]),
+                .test_enable (scan_en),
+                .gated_clk   (info_clk)
+            );
+
+            if (g == 0) begin : first
+                always @(posedge info_clk) begin
+                    value <= in_info;
+                end
+            end else begin : next
+                always @(posedge info_clk) begin
+                    value <= info[g - 1].value;
+                end
+            end
+        end
+    endgenerate
+
+    assign out_info = info[LATENCY / 2 - 1].value;
+
+    // -----------------------------------------------------------------------
+    // Correlator, positions 1 and 2
+    // -----------------------------------------------------------------------
+
+    wire [23:0]  gram;
+    wire [8:0]   gram_diagonal;
+    wire [479:0] rhs;
+
+    crsic_correlator u_correlator (
+        .clk           (clk),
+        .scan_en       (scan_en),
+        .load          (load[2:1]),
+        .in_active     (in_active),
+        .in_prev       (in_prev),
+        .in_pilot      (in_pilot),
+        .in_y          (in_y),
+        .gram          (gram),
+        .gram_diagonal (gram_diagonal),
+        .rhs           (rhs)
+    );
+
+    // -----------------------------------------------------------------------
+    // Right-hand sides, positions 4 to 25
+    // -----------------------------------------------------------------------
+
+    wire [479:0] rhs_lanes;
+
+    crsic_rhs_delay u_rhs_delay (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .load    ({load[24], load[22], load[20], load[18], load[16], load[14],
+                   load[12], load[10], load[8], load[6], load[4]}),
+        .rhs_in  (rhs),
+        .rhs_out (rhs_lanes)
+    );
+
+    // -----------------------------------------------------------------------
+    // Pivot chain, positions 3 to 36
+    // -----------------------------------------------------------------------
+
+    wire [47:0] l21_digits_24;
+    wire [47:0] l31_digits_24;
+    wire [23:0] rm1_digits_24;
+    wire [2:0]  shift1_24;
+    wire [2:0]  shift1_26;
+    wire [59:0] l32_digits_27;
+    wire [23:0] rm2_digits_27;
+    wire [2:0]  shift2_27;
+    wire [2:0]  shift2_29;
+    wire [23:0] rm3_digits_30;
+    wire [2:0]  shift3_30;
+    wire [2:0]  shift3_32;
+    wire [59:0] l32_digits_33;
+    wire [47:0] l31_digits_33;
+    wire [47:0] l21_digits_36;
+
+    crsic_pivot_chain u_pivot_chain (
+        .clk           (clk),
+        .scan_en       (scan_en),
+        .load          (load[36:3]),
+        .gram          (gram),
+        .gram_diagonal (gram_diagonal),
+        .loading       (loading),
+        .l21_digits_24 (l21_digits_24),
+        .l31_digits_24 (l31_digits_24),
+        .rm1_digits_24 (rm1_digits_24),
+        .shift1_24     (shift1_24),
+        .shift1_26     (shift1_26),
+        .l32_digits_27 (l32_digits_27),
+        .rm2_digits_27 (rm2_digits_27),
+        .shift2_27     (shift2_27),
+        .shift2_29     (shift2_29),
+        .rm3_digits_30 (rm3_digits_30),
+        .shift3_30     (shift3_30),
+        .shift3_32     (shift3_32),
+        .l32_digits_33 (l32_digits_33),
+        .l31_digits_33 (l31_digits_33),
+        .l21_digits_36 (l21_digits_36)
+    );
+
+    // -----------------------------------------------------------------------
+    // Substitution lanes, positions 25 to 40
+    // -----------------------------------------------------------------------
+
+    // Lane stage k holds the first pass of the token at LANE_START + k or
+    // the second pass of the token at LANE_START + k + 1.
+    wire [14:0] lane_load = (valid[LANE_START+14:LANE_START] | valid[LANE_START+15:LANE_START+1])
+                          & {15{advance}};
+    wire        second_pass = valid[LANE_START + 1];
+
+    wire [96*LANES-1:0] lane_est;
+
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : lane
+            wire [119:0] lane_rhs;
+            genvar c;
+
+            for (c = 0; c < 3; c = c + 1) begin : per_cell
+                assign lane_rhs[40 * c +: 40] = second_pass ? rhs_lanes[40 * (4 * c + LANES + g) +: 40]
+                                                            : rhs_lanes[40 * (4 * c + g) +: 40];
+            end
+
+            crsic_subst_lane u_lane (
+                .clk           (clk),
+                .scan_en       (scan_en),
+                .load          (lane_load),
+                .rhs           (lane_rhs),
+                .l21_digits_1  (l21_digits_24),
+                .l31_digits_1  (l31_digits_24),
+                .rm1_digits_1  (rm1_digits_24),
+                .shift1_1      (shift1_24),
+                .shift1_3      (shift1_26),
+                .l32_digits_4  (l32_digits_27),
+                .rm2_digits_4  (rm2_digits_27),
+                .shift2_4      (shift2_27),
+                .shift2_6      (shift2_29),
+                .rm3_digits_7  (rm3_digits_30),
+                .shift3_7      (shift3_30),
+                .shift3_9      (shift3_32),
+                .l32_digits_10 (l32_digits_33),
+                .l31_digits_10 (l31_digits_33),
+                .l21_digits_13 (l21_digits_36),
+                .est           (lane_est[96 * g +: 96])
+            );
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Output, first pass held while the second one finishes
+    // -----------------------------------------------------------------------
+
+    wire                first_clk;
+    reg  [96*LANES-1:0] first_est;
+
+    crsic_clock_gate u_gate_first (
+        .clk         (clk),
+        .enable      (valid[LATENCY - 1] & advance),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+    );
+
+    always @(posedge first_clk) begin
+        first_est <= lane_est;
+    end
+
+    generate
+        for (g = 0; g < LANES; g = g + 1) begin : result
+            genvar c;
+
+            for (c = 0; c < 3; c = c + 1) begin : per_cell
+                assign out_est[128 * c + 32 * g +: 32]           = first_est[96 * g + 32 * c +: 32];
+                assign out_est[128 * c + 32 * (LANES + g) +: 32] = lane_est[96 * g + 32 * c +: 32];
+            end
+        end
+    endgenerate
+
+    assign out_valid = valid[LATENCY];
+
+endmodule
