@@ -252,3 +252,91 @@ For antenna a, with y the pilot's own tone m:
 Each memory word packs antenna a at bits [32a+31:32a] with I low and Q high
 (tone and estimate entries), or R(c, a) at bits [16a+15:16a] (residual
 entries).
+
+4 Latency and throughput
+========================
+
+The bound is 64 cycles from the transfer of a window's last tone to the
+transfer of its cleaned pilot (interface specification, section 6.1). The
+solver's stages are given below in advances, counted from the cycle in which
+the token is presented to it.
+
+.. table:: Solver stages
+
+   ================================= ========= ==============================
+   Part                              Positions Content
+   ================================= ========= ==============================
+   correlator                        1 to 2    Gram matrix, conj(x) y in
+                                               carry-save form
+   loading                           3         loaded diagonal of A
+   recip(d1)                         4 to 9    six stages per reciprocal
+   l21, l31                          10 to 11  multiply tree, add
+   d2, t                             12 to 13
+   recip(d2)                         14 to 19
+   l32                               20 to 22  tree, add, shift
+   d3                                23 to 24
+   recip(d3)                         25 to 30
+   substitution lanes                25 to 40  five multiply levels of three
+                                               stages, second antenna pair
+   ================================= ========= ==============================
+
+The lanes start at position 24, while the chain still runs, because 1/d3 is
+first needed at their third level. Every multiplier of 16 bits or more has a
+carry-save tree stage and an add stage. The solver's latency is 40 advances.
+
+Around the solver, the ingress takes 2 cycles, the window 1 (plus 1 to wait
+for phase 0, and 2 more for the second pilot of a double emission), the
+filter 4, the canceller 3 and the egress 2. The bench's workload run
+measures a worst latency of 55 cycles (``FIGURE latency_cycles``).
+
+The block takes a beat every 2 cycles, and the header of each symbol waits
+for the pipeline to drain. The workload run measures 2.12 cycles per pilot
+beat (``FIGURE pilot_interval_cycles``) with the source always valid, inside
+the FFT engine's one pilot every 3 cycles.
+
+5 Memories
+==========
+
+The eight SRAMs are the platform's single-port fakeram macros behind the
+wrappers crsic_sram_256x128 and crsic_sram_256x64. Read data is valid only
+in the cycle after the read. It is captured in that cycle whatever the
+advance and held until its consumer moves.
+
+.. table:: Memories
+
+   ============================ ======== ============================ ==========
+   Instance                     Macro    Contents                     Address
+   ============================ ======== ============================ ==========
+   u_tone_p0, u_tone_p1         256x128  tones of port 0 and 1 of the tone index m
+                                         last and the current symbol
+   u_est_c0, u_est_c1, u_est_c2 256x128  filtered estimate of cell c  2 RB + p
+   u_res_c0, u_res_c1, u_res_c2 256x64   residual diagonal of cell c  2 RB + p
+   ============================ ======== ============================ ==========
+
+Memory accesses are tied to the phase of the pipeline, which never has
+tokens in stages of both parities at once. The schedule below follows.
+
+.. table:: Memory schedule
+
+   ================= ============================= ===========================
+   Macro             Access                        Cycle
+   ================= ============================= ===========================
+   tone memory p     previous tone m (read)        window takes beat (p, m),
+                                                   phase 0
+   tone memory p     current tone m (write)        posted, two-entry buffer,
+                                                   any cycle without a read
+   tone memory p     own tone for the canceller    canceller stage, phase 1
+                     (read)
+   residual memory c loading of the first pilot    token presented to the
+                     of an RB (read)               solver, phase 0
+   estimate and      first pilot of an RB (read)   filter stage, phase 1
+   residual c
+   estimate and      second pilot of an RB (write) posted, two-entry buffer,
+   residual c                                      any cycle without a read
+   ================= ============================= ===========================
+
+The advance falls while any posted-write buffer is full, so that no request
+is dropped. The second pilot of an RB takes the first pilot's reads from
+per-port hold registers, so it never reads an entry that its own RB is
+about to write. The RTL asserts one access per macro per cycle, no buffer
+overflow and no read of an entry with a pending write in every bench run.

@@ -162,9 +162,10 @@ module crsic (
     // -----------------------------------------------------------------------
     wire          queue_full;
     wire          token_done;
+    wire          issue_pilot;
+    wire          issue_port;
+    wire [7:0]    issue_tone;
     wire          prev_read;
-    wire          prev_read_port;
-    wire [7:0]    prev_read_address;
     wire          tone_post;
     wire          tone_post_port;
     wire [7:0]    tone_post_address;
@@ -198,9 +199,10 @@ module crsic (
         .window_light      (window_light),
         .status_issued     (status_issued),
         .pipeline_empty    (pipeline_empty),
+        .issue_pilot       (issue_pilot),
+        .issue_port        (issue_port),
+        .issue_tone        (issue_tone),
         .prev_read         (prev_read),
-        .prev_read_port    (prev_read_port),
-        .prev_read_address (prev_read_address),
         .tone_read_data    (tone_read_data),
         .tone_post         (tone_post),
         .tone_post_port    (tone_post_port),
@@ -229,6 +231,9 @@ module crsic (
         .reset_n           (filter_reset_n),
         .scan_en           (scan_en),
         .advance           (advance),
+        .issue_pilot       (issue_pilot),
+        .issue_port        (issue_port),
+        .issue_tone        (issue_tone),
         .token_valid       (token_valid),
         .token_info        (token_info),
         .symbol_valid      (symbol_valid),
@@ -270,8 +275,8 @@ module crsic (
     wire [191:0]  res_post_data;
     wire          valid_3;
     wire [15:0]   info_3;
-    wire          valid_4;
-    wire [15:0]   info_4;
+    wire          valid_5;
+    wire [15:0]   info_5;
     wire [383:0]  filtered;
     wire          cancel_read;
     wire          cancel_read_port;
@@ -305,8 +310,8 @@ module crsic (
         .res_post_data    (res_post_data),
         .valid_3          (valid_3),
         .info_3           (info_3),
-        .valid_4          (valid_4),
-        .info_4           (info_4),
+        .valid_5          (valid_5),
+        .info_5           (info_5),
         .filtered         (filtered)
     );
 
@@ -318,8 +323,8 @@ module crsic (
         .active              (active),
         .valid_3             (valid_3),
         .info_3              (info_3),
-        .valid_4             (valid_4),
-        .info_4              (info_4),
+        .valid_5             (valid_5),
+        .info_5              (info_5),
         .filtered            (filtered),
         .cancel_read         (cancel_read),
         .cancel_read_port    (cancel_read_port),
@@ -363,8 +368,8 @@ module crsic (
         .reset_n             (filter_reset_n),
         .scan_en             (scan_en),
         .prev_read           (prev_read),
-        .prev_read_port      (prev_read_port),
-        .prev_read_address   (prev_read_address),
+        .prev_read_port      (issue_port),
+        .prev_read_address   (issue_tone),
         .cancel_read         (cancel_read),
         .cancel_read_port    (cancel_read_port),
         .cancel_read_address (cancel_read_address),

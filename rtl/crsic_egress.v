@@ -31,12 +31,12 @@ module crsic_egress (
     // Status queue
     // -----------------------------------------------------------------------
     wire [275:0] queue;
-    reg  [2:0]  queue_count;
-    reg  [1:0]  queue_write;
-    reg  [1:0]  queue_read;
-    wire        incoming    = advance & valid_7;
-    wire        status_in   = incoming & info_7[0];
-    wire [68:0] status      = queue[69*queue_read +: 69];
+    reg  [2:0]   queue_count;
+    reg  [1:0]   queue_write;
+    reg  [1:0]   queue_read;
+    wire         incoming  = advance & valid_7;
+    wire         status_in = incoming & info_7[0];
+    wire [68:0]  status    = queue[69*queue_read +: 69];
 
     genvar q;
     generate

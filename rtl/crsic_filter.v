@@ -32,58 +32,82 @@ module crsic_filter (
 
     output reg           valid_3,
     output reg  [15:0]   info_3,
-    output reg           valid_4,
-    output reg  [15:0]   info_4,
+    output reg           valid_5,
+    output reg  [15:0]   info_5,
     output reg  [383:0]  filtered
 );
 
-    // -----------------------------------------------------------------------
-    // Arithmetic
-    // -----------------------------------------------------------------------
-    // rnd(x, k) of the specification on a 17-bit value
-    function signed [16:0] round_shift;
-        input signed [16:0] value;
-        input        [2:0]  shift;
-        reg   signed [17:0] biased;
-        reg   signed [17:0] shifted;
+    // rnd(x, k) of the specification is x >>> k plus this carry, which is
+    // the bit below the cut when x is positive or more bits below it are set
+    function round_up;
+        input [16:0] value;
+        input [2:0]  shift;
+        reg   [16:0] below;
+        reg   [4:0]  cut;
         begin
-            if (shift == 3'd0) begin
-                biased = {value[16], value};
-            end else begin
-                biased = {value[16], value} + (18'sd1 <<< (shift - 3'd1)) - {17'd0, value[16]};
-            end
-            shifted     = biased >>> shift;
-            round_shift = shifted[16:0];
+            cut      = {2'd0, shift} - 5'd1;
+            below    = value & ((17'd1 << shift) - 17'd1);
+            round_up = (shift != 3'd0) & below[cut]
+                     & (~value[16] | ((below & ((17'd1 << cut) - 17'd1)) != 17'd0));
         end
     endfunction
 
-    function [15:0] saturate_16;
-        input signed [17:0] value;
+    function [31:0] square_sum;
+        input [479:0] rows_re;
+        input [479:0] rows_im;
+        integer       n;
         begin
-            if (value > 18'sd32767) begin
-                saturate_16 = 16'h7fff;
-            end else if (value < -18'sd32768) begin
-                saturate_16 = 16'h8000;
-            end else begin
-                saturate_16 = value[15:0];
+            square_sum = 32'd8192;
+            for (n = 0; n < 15; n = n + 1) begin
+                square_sum = square_sum + rows_re[32*n +: 32] + rows_im[32*n +: 32];
             end
         end
     endfunction
 
-    wire pilot_0 = solver_valid & ~solver_info[0];
-    wire first_0 = ~solver_info[2];
+    genvar k;
+    genvar c;
+    genvar j;
+    genvar i;
+
+    reg        valid_1;
+    reg        valid_2;
+    reg        valid_4;
+    reg [15:0] info_1;
+    reg [15:0] info_2;
+    reg [15:0] info_4;
+    reg [2:0]  read_pending;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            valid_1      <= 1'b0;
+            valid_2      <= 1'b0;
+            valid_3      <= 1'b0;
+            valid_4      <= 1'b0;
+            valid_5      <= 1'b0;
+            read_pending <= 3'd0;
+        end else begin
+            read_pending <= est_read;
+            if (advance) begin
+                valid_1 <= solver_valid;
+                valid_2 <= valid_1;
+                valid_3 <= valid_2;
+                valid_4 <= valid_3;
+                valid_5 <= valid_4;
+            end
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Stage 1: RB average
     // -----------------------------------------------------------------------
     reg  [383:0] first_est_0;
     reg  [383:0] first_est_1;
-    reg          valid_1;
-    reg  [15:0]  info_1;
     reg  [383:0] average_1;
     wire         clk_first_0;
     wire         clk_first_1;
     wire         clk_stage_1;
+    wire         pilot_0   = solver_valid & ~solver_info[0];
+    wire         first_0   = ~solver_info[2];
     wire [383:0] first_est = solver_info[1] ? first_est_1 : first_est_0;
     wire [383:0] average;
 
@@ -109,14 +133,16 @@ module crsic_filter (
         first_est_1 <= solver_est;
     end
 
-    genvar k;
     generate
         for (k = 0; k < 24; k = k + 1) begin : g_average
-            wire signed [16:0] sum = {solver_est[16*k+15], solver_est[16*k +: 16]}
-                                   + {first_est[16*k+15], first_est[16*k +: 16]};
-            wire signed [16:0] mean = round_shift(sum, 3'd1);
+            // rnd(x, 1) adds the carry only to a positive sum
+            wire [16:0] sum   = {solver_est[16*k+15], solver_est[16*k +: 16]}
+                              + {first_est[16*k+15], first_est[16*k +: 16]};
+            wire [16:0] above = {solver_est[16*k+15], solver_est[16*k +: 16]}
+                              + {first_est[16*k+15], first_est[16*k +: 16]} + 17'd1;
+            wire [15:0] mean  = sum[16] ? sum[16:1] : above[16:1];
 
-            assign average[16*k +: 16] = first_0 ? solver_est[16*k +: 16] : mean[15:0];
+            assign average[16*k +: 16] = first_0 ? solver_est[16*k +: 16] : mean;
         end
     endgenerate
 
@@ -135,10 +161,7 @@ module crsic_filter (
     // -----------------------------------------------------------------------
     // Stage 2: state read
     // -----------------------------------------------------------------------
-    reg          valid_2;
-    reg  [15:0]  info_2;
     reg  [383:0] average_2;
-    reg  [2:0]   read_pending;
     wire         clk_stage_2;
     wire         read = advance & valid_1 & ~info_1[0] & ~info_1[2];
 
@@ -162,7 +185,6 @@ module crsic_filter (
     wire [383:0] fresh_est;
     wire [191:0] fresh_res;
 
-    genvar c;
     generate
         for (c = 0; c < 3; c = c + 1) begin : g_hold
             wire        clk_hold;
@@ -187,7 +209,7 @@ module crsic_filter (
     endgenerate
 
     // -----------------------------------------------------------------------
-    // Stage 3: estimate recursion
+    // Stage 3: distance to the stored estimate
     // -----------------------------------------------------------------------
     reg  [383:0] average_3;
     reg  [383:0] old_est_0;
@@ -200,7 +222,7 @@ module crsic_filter (
     wire         pilot_3 = valid_3 & ~info_3[0];
     wire         first_3 = ~info_3[2];
     wire         keep_3  = advance & pilot_3 & first_3 & ~info_3[10];
-    wire [383:0] est_old;
+    wire [383:0] est_old = first_3 ? fresh_est : (info_3[1] ? old_est_1 : old_est_0);
 
     crsic_clock_gate u_gate_stage_3 (
         .clk         (clk),
@@ -214,7 +236,8 @@ module crsic_filter (
         average_3 <= average_2;
     end
 
-    // The second pilot of an RB works from the first pilot's read.
+    // The second pilot of an RB works from the first pilot's read. A pilot
+    // emitted at an error close is its port's last, so it keeps nothing.
     crsic_clock_gate u_gate_old_0 (
         .clk         (clk),
         .enable      (keep_3 & ~info_3[1]),
@@ -239,34 +262,37 @@ module crsic_filter (
         old_res_1 <= fresh_res;
     end
 
-    assign est_old = first_3 ? fresh_est : (info_3[1] ? old_est_1 : old_est_0);
-
-    wire [383:0] recursion;
+    // The step goes on as sign and size. A cell without valid state passes
+    // its average on with a zero step.
+    wire [383:0] base;
+    wire [23:0]  sign;
     wire [383:0] distance;
 
     generate
-        for (k = 0; k < 24; k = k + 1) begin : g_recursion
-            wire               cell_valid = symbol_valid[k / 8];
-            wire signed [15:0] avg  = average_3[16*k +: 16];
-            wire signed [15:0] prior = est_old[16*k +: 16];
-            wire signed [16:0] step  = {avg[15], avg} - {prior[15], prior};
-            wire signed [16:0] moved = round_shift(step, est_shift);
-            wire signed [17:0] next  = {prior[15], prior[15], prior} + {moved[16], moved};
-            wire        [16:0] size  = step[16] ? -step : step;
+        for (k = 0; k < 24; k = k + 1) begin : g_step
+            wire        cell_valid = symbol_valid[k / 8];
+            wire [15:0] avg        = average_3[16*k +: 16];
+            wire [15:0] prior      = est_old[16*k +: 16];
+            wire [16:0] delta      = {avg[15], avg} - {prior[15], prior};
+            wire [16:0] back       = {prior[15], prior} - {avg[15], avg};
+            wire [16:0] size       = delta[16] ? back : delta;
 
-            assign recursion[16*k +: 16] = cell_valid ? saturate_16(next) : avg;
-            assign distance[16*k +: 16]  = size[15:0];
+            assign base[16*k +: 16]     = cell_valid ? prior : avg;
+            assign sign[k]              = cell_valid & delta[16];
+            assign distance[16*k +: 16] = cell_valid ? size[15:0] : 16'd0;
         end
     endgenerate
 
     // -----------------------------------------------------------------------
-    // Stage 4: estimate write
+    // Stage 4: estimate recursion
     // -----------------------------------------------------------------------
+    reg  [383:0] base_4;
+    reg  [23:0]  sign_4;
     reg  [383:0] distance_4;
     wire         clk_stage_4;
-    wire         clk_distance_4;
     wire         pilot_4  = valid_4 & ~info_4[0];
     wire         second_4 = info_4[2];
+    wire [383:0] recursion;
 
     crsic_clock_gate u_gate_stage_4 (
         .clk         (clk),
@@ -276,167 +302,283 @@ module crsic_filter (
     );
 
     always @(posedge clk_stage_4) begin
-        info_4   <= info_3;
-        filtered <= recursion;
-    end
-
-    crsic_clock_gate u_gate_distance_4 (
-        .clk         (clk),
-        .enable      (advance & pilot_3 & ~first_3),
-        .test_enable (scan_en),
-        .gated_clk   (clk_distance_4)
-    );
-
-    always @(posedge clk_distance_4) begin
+        info_4     <= info_3;
+        base_4     <= base;
+        sign_4     <= sign;
         distance_4 <= distance;
     end
 
-    assign est_post         = {3{advance & pilot_4 & second_4}} & active;
-    assign est_post_address = {info_4[9:3], info_4[1]};
-    assign est_post_data    = filtered;
+    // rnd(d, k) = sign(d) ((|d| >> k) + |d|[k-1]), so the recursion is one
+    // sum, with the negation of a negative step as complement and carry.
+    // The result lies between the stored estimate and the average, so it
+    // needs no saturation.
+    wire [3:0] cut = {1'b0, est_shift} - 4'd1;
 
-    // -----------------------------------------------------------------------
-    // Stages 5 and 6: residual recursion and write
-    // -----------------------------------------------------------------------
-    // Tokens are two stages apart, so one set of six squarers serves
-    // antennas 0 and 2 at stage 4 and antennas 1 and 3 at stage 5.
-    function [31:0] square_sum;
-        input [479:0] rows_re;
-        input [479:0] rows_im;
-        integer       n;
-        begin
-            square_sum = 32'd8192;
-            for (n = 0; n < 15; n = n + 1) begin
-                square_sum = square_sum + rows_re[32*n +: 32] + rows_im[32*n +: 32];
-            end
-        end
-    endfunction
-
-    reg          valid_5;
-    reg          valid_6;
-    reg          port_5;
-    reg          port_6;
-    reg  [7:0]   address_5;
-    reg  [7:0]   address_6;
-    reg  [95:0]  squared_5;
-    reg  [191:0] upper_5;
-    reg  [191:0] squared_6;
-    wire         clk_stage_5;
-    wire         clk_stage_6;
-    wire         move_4 = advance & pilot_4 & second_4;
-    wire [191:0] square_in;
-    wire [191:0] upper;
-    wire [95:0]  squared;
-    wire [191:0] squared_all;
-
-    genvar j;
-    genvar i;
     generate
-        for (j = 0; j < 6; j = j + 1) begin : g_square
-            wire [479:0] rows_re;
-            wire [479:0] rows_im;
-            wire [15:0]  real_part = square_in[32*j +: 16];
-            wire [15:0]  imag_part = square_in[32*j+16 +: 16];
+        for (k = 0; k < 24; k = k + 1) begin : g_recursion
+            wire [15:0] prior = base_4[16*k +: 16];
+            wire [15:0] size  = distance_4[16*k +: 16];
+            wire [15:0] part  = size >> est_shift;
+            wire        carry = (est_shift != 3'd0) & size[cut];
 
-            assign square_in[32*j +: 32] = valid_5 ? upper_5[32*j +: 32] : distance_4[64*j +: 32];
-            assign upper[32*j +: 32]     = distance_4[64*j+32 +: 32];
-
-            // x^2 as the sum of x[i] (1 + 4 (x >> (i + 1))) 2^(2i)
-            for (i = 0; i < 15; i = i + 1) begin : g_row
-                assign rows_re[32*i +: 32] = real_part[i] ? ((({17'd0, real_part[14:0]} >> (i + 1)) << (2*i + 2)) | (32'd1 << (2*i))) : 32'd0;
-                assign rows_im[32*i +: 32] = imag_part[i] ? ((({17'd0, imag_part[14:0]} >> (i + 1)) << (2*i + 2)) | (32'd1 << (2*i))) : 32'd0;
-            end
-
-            // saturated early when a part reaches 2^15
-            wire [31:0] sum  = square_sum(rows_re, rows_im);
-            wire        high = real_part[15] | imag_part[15] | (sum[31:30] != 2'd0);
-
-            assign squared[16*j +: 16] = high ? 16'hffff : sum[29:14];
-
-            assign squared_all[32*j +: 16]    = squared_5[16*j +: 16];
-            assign squared_all[32*j+16 +: 16] = squared[16*j +: 16];
+            assign recursion[16*k +: 16] = prior + (part ^ {16{sign_4[k]}}) + {15'd0, carry ^ sign_4[k]};
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            valid_1      <= 1'b0;
-            valid_2      <= 1'b0;
-            valid_3      <= 1'b0;
-            valid_4      <= 1'b0;
-            valid_5      <= 1'b0;
-            valid_6      <= 1'b0;
-            read_pending <= 3'd0;
-        end else begin
-            read_pending <= est_read;
-            if (advance) begin
-                valid_1 <= solver_valid;
-                valid_2 <= valid_1;
-                valid_3 <= valid_2;
-                valid_4 <= valid_3;
-                valid_5 <= pilot_4 & second_4;
-                valid_6 <= valid_5;
-            end
-        end
-    end
+    // -----------------------------------------------------------------------
+    // Stage 5: estimate write
+    // -----------------------------------------------------------------------
+    wire clk_stage_5;
 
     crsic_clock_gate u_gate_stage_5 (
         .clk         (clk),
-        .enable      (move_4),
+        .enable      (advance & valid_4),
         .test_enable (scan_en),
         .gated_clk   (clk_stage_5)
     );
 
     always @(posedge clk_stage_5) begin
-        port_5    <= info_4[1];
-        address_5 <= {info_4[9:3], info_4[1]};
-        squared_5 <= squared;
-        upper_5   <= upper;
+        info_5   <= info_4;
+        filtered <= recursion;
     end
 
-    crsic_clock_gate u_gate_stage_6 (
-        .clk         (clk),
-        .enable      (advance & valid_5),
-        .test_enable (scan_en),
-        .gated_clk   (clk_stage_6)
-    );
+    assign est_post         = {3{advance & valid_5 & ~info_5[0] & info_5[2]}} & active;
+    assign est_post_address = {info_5[9:3], info_5[1]};
+    assign est_post_data    = filtered;
 
-    always @(posedge clk_stage_6) begin
-        port_6    <= port_5;
-        address_6 <= address_5;
-        squared_6 <= squared_all;
-    end
+    // -----------------------------------------------------------------------
+    // Residual recursion and write
+    // -----------------------------------------------------------------------
+    // Second pilots take a side path of stages 5 to 8. Tokens are two stages
+    // apart, so one squarer set serves antennas 0 and 2 of all cells from
+    // stage 4 and antennas 1 and 3 from stage 5. It is split into a
+    // carry-save tree and a final addition, one stage each.
+    function [991:0] carry_save;
+        input [991:0] rows;
+        input integer count;
+        integer       g;
+        integer       n;
+        reg   [31:0]  a;
+        reg   [31:0]  b;
+        reg   [31:0]  d;
+        begin
+            carry_save = 992'd0;
+            n          = 0;
+            for (g = 0; g + 2 < count; g = g + 3) begin
+                a                          = rows[32*g +: 32];
+                b                          = rows[32*(g+1) +: 32];
+                d                          = rows[32*(g+2) +: 32];
+                carry_save[32*n +: 32]     = a ^ b ^ d;
+                carry_save[32*(n+1) +: 32] = ((a & b) | (a & d) | (b & d)) << 1;
+                n                          = n + 2;
+            end
+            for (g = count - count % 3; g < count; g = g + 1) begin
+                carry_save[32*n +: 32] = rows[32*g +: 32];
+                n                      = n + 1;
+            end
+        end
+    endfunction
 
-    wire [191:0] res_old = port_6 ? old_res_1 : old_res_0;
+    reg          second_valid_5;
+    reg          second_valid_6;
+    reg          second_valid_7;
+    reg          second_valid_8;
+    reg          second_port_5;
+    reg          second_port_6;
+    reg          second_port_7;
+    reg  [7:0]   second_address_5;
+    reg  [7:0]   second_address_6;
+    reg  [7:0]   second_address_7;
+    reg  [7:0]   second_address_8;
+    reg  [191:0] upper_5;
+    reg  [383:0] tree;
+    reg  [5:0]   tree_high;
+    reg  [95:0]  lower_6;
+    reg  [191:0] squared_7;
+    reg  [203:0] delta_8;
+    reg  [191:0] prior_8;
+    wire         clk_second_5;
+    wire         clk_second_6;
+    wire         clk_second_7;
+    wire         clk_second_8;
+    wire         clk_tree;
+    wire         move_4 = advance & pilot_4 & second_4;
+    wire [191:0] square_in;
+    wire [191:0] upper;
+    wire [383:0] tree_in;
+    wire [5:0]   high_in;
+    wire [95:0]  squared;
 
     generate
-        for (k = 0; k < 12; k = k + 1) begin : g_residual
-            wire               cell_valid = symbol_valid[k / 4];
-            wire        [15:0] prior = res_old[16*k +: 16];
-            wire signed [16:0] step  = {1'b0, squared_6[16*k +: 16]} - {1'b0, prior};
-            wire signed [16:0] moved = round_shift(step, res_shift);
-            wire        [16:0] next  = {1'b0, prior} + moved;
+        for (j = 0; j < 6; j = j + 1) begin : g_square
+            wire [991:0] rows;
+            wire [15:0]  real_part = square_in[32*j +: 16];
+            wire [15:0]  imag_part = square_in[32*j+16 +: 16];
 
-            assign res_post_data[16*k +: 16] = cell_valid ? next[15:0] : 16'd0;
+            assign square_in[32*j +: 32] = second_valid_5 ? upper_5[32*j +: 32] : distance_4[64*j +: 32];
+            assign upper[32*j +: 32]     = distance_4[64*j+32 +: 32];
+
+            // x^2 as the sum of x[i] (1 + 4 (x >> (i + 1))) 2^(2i), with the
+            // rounding constant of rnd(., 14) as one more row
+            for (i = 0; i < 15; i = i + 1) begin : g_row
+                assign rows[64*i +: 32]    = real_part[i] ? ((({17'd0, real_part[14:0]} >> (i + 1)) << (2*i + 2)) | (32'd1 << (2*i))) : 32'd0;
+                assign rows[64*i+32 +: 32] = imag_part[i] ? ((({17'd0, imag_part[14:0]} >> (i + 1)) << (2*i + 2)) | (32'd1 << (2*i))) : 32'd0;
+            end
+
+            assign rows[960 +: 32] = 32'd8192;
+
+            wire [991:0] level_1 = carry_save(rows, 31);
+            wire [991:0] level_2 = carry_save(level_1, 21);
+            wire [991:0] level_3 = carry_save(level_2, 14);
+            wire [991:0] level_4 = carry_save(level_3, 10);
+            wire [991:0] level_5 = carry_save(level_4, 7);
+            wire [991:0] level_6 = carry_save(level_5, 5);
+            wire [991:0] level_7 = carry_save(level_6, 4);
+            wire [991:0] level_8 = carry_save(level_7, 3);
+
+            assign tree_in[64*j +: 64] = level_8[63:0];
+            assign high_in[j]          = real_part[15] | imag_part[15];
+
+            // saturated when a part reaches 2^15 or the sum 2^30
+            wire [31:0] sum = tree[64*j +: 32] + tree[64*j+32 +: 32];
+
+            assign squared[16*j +: 16] = (tree_high[j] | (sum[31:30] != 2'd0)) ? 16'hffff : sum[29:14];
         end
     endgenerate
 
-    assign res_post         = {3{advance & valid_6}} & active;
-    assign res_post_address = address_6;
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            second_valid_5 <= 1'b0;
+            second_valid_6 <= 1'b0;
+            second_valid_7 <= 1'b0;
+            second_valid_8 <= 1'b0;
+        end else if (advance) begin
+            second_valid_5 <= pilot_4 & second_4;
+            second_valid_6 <= second_valid_5;
+            second_valid_7 <= second_valid_6;
+            second_valid_8 <= second_valid_7;
+        end
+    end
+
+    crsic_clock_gate u_gate_tree (
+        .clk         (clk),
+        .enable      (move_4 | (advance & second_valid_5)),
+        .test_enable (scan_en),
+        .gated_clk   (clk_tree)
+    );
+
+    always @(posedge clk_tree) begin
+        tree      <= tree_in;
+        tree_high <= high_in;
+    end
+
+    crsic_clock_gate u_gate_second_5 (
+        .clk         (clk),
+        .enable      (move_4),
+        .test_enable (scan_en),
+        .gated_clk   (clk_second_5)
+    );
+
+    always @(posedge clk_second_5) begin
+        second_port_5    <= info_4[1];
+        second_address_5 <= {info_4[9:3], info_4[1]};
+        upper_5          <= upper;
+    end
+
+    crsic_clock_gate u_gate_second_6 (
+        .clk         (clk),
+        .enable      (advance & second_valid_5),
+        .test_enable (scan_en),
+        .gated_clk   (clk_second_6)
+    );
+
+    always @(posedge clk_second_6) begin
+        second_port_6    <= second_port_5;
+        second_address_6 <= second_address_5;
+        lower_6          <= squared;
+    end
+
+    crsic_clock_gate u_gate_second_7 (
+        .clk         (clk),
+        .enable      (advance & second_valid_6),
+        .test_enable (scan_en),
+        .gated_clk   (clk_second_7)
+    );
+
+    generate
+        for (j = 0; j < 6; j = j + 1) begin : g_squared
+            always @(posedge clk_second_7) begin
+                squared_7[32*j +: 16]    <= lower_6[16*j +: 16];
+                squared_7[32*j+16 +: 16] <= squared[16*j +: 16];
+            end
+        end
+    endgenerate
+
+    always @(posedge clk_second_7) begin
+        second_port_7    <= second_port_6;
+        second_address_7 <= second_address_6;
+    end
+
+    // stage 7: distance to the stored residual, zero for a cell without
+    // valid state
+    wire [191:0] res_old = second_port_7 ? old_res_1 : old_res_0;
+    wire [191:0] res_base;
+    wire [203:0] res_step;
+
+    generate
+        for (k = 0; k < 12; k = k + 1) begin : g_res_step
+            wire        cell_valid = symbol_valid[k / 4];
+            wire [15:0] prior      = res_old[16*k +: 16];
+            wire [16:0] delta      = {1'b0, squared_7[16*k +: 16]} - {1'b0, prior};
+
+            assign res_base[16*k +: 16] = cell_valid ? prior : 16'd0;
+            assign res_step[17*k +: 17] = cell_valid ? delta : 17'd0;
+        end
+    endgenerate
+
+    crsic_clock_gate u_gate_second_8 (
+        .clk         (clk),
+        .enable      (advance & second_valid_7),
+        .test_enable (scan_en),
+        .gated_clk   (clk_second_8)
+    );
+
+    always @(posedge clk_second_8) begin
+        second_address_8 <= second_address_7;
+        delta_8          <= res_step;
+        prior_8          <= res_base;
+    end
+
+    // stage 8: residual recursion and write
+    // The write is posted here because the reads at stage -2 and at stage 1
+    // after the solver then leave a free cycle for it at any solver latency.
+    generate
+        for (k = 0; k < 12; k = k + 1) begin : g_residual
+            wire        [15:0] prior = prior_8[16*k +: 16];
+            wire signed [16:0] delta = delta_8[17*k +: 17];
+            wire signed [16:0] moved = delta >>> res_shift;
+
+            assign res_post_data[16*k +: 16] = prior + moved[15:0] + {15'd0, round_up(delta, res_shift)};
+        end
+    endgenerate
+
+    assign res_post         = {3{advance & second_valid_8}} & active;
+    assign res_post_address = second_address_8;
 
     // -----------------------------------------------------------------------
     // Checks
     // -----------------------------------------------------------------------
     // A first pilot replaces its port's hold only after the port's previous
-    // second pilot has left stage 6, and never both squarer users at once.
-    wire second_busy_0 = (pilot_4 & second_4 & ~info_4[1]) | (valid_5 & ~port_5) | (valid_6 & ~port_6);
-    wire second_busy_1 = (pilot_4 & second_4 & info_4[1]) | (valid_5 & port_5) | (valid_6 & port_6);
+    // second pilot has passed stage 6, and the squarers serve one stage a
+    // cycle.
+    wire second_busy_0 = (pilot_4 & second_4 & ~info_4[1]) | (second_valid_5 & ~second_port_5) | (second_valid_6 & ~second_port_6);
+    wire second_busy_1 = (pilot_4 & second_4 & info_4[1]) | (second_valid_5 & second_port_5) | (second_valid_6 & second_port_6);
 
     always @(posedge clk) begin
         if (reset_n) begin
             assert (!(keep_3 & ~info_3[1] & second_busy_0));
             assert (!(keep_3 & info_3[1] & second_busy_1));
-            assert (!(valid_4 & valid_5));
+            assert (!(valid_4 & second_valid_5));
         end
     end
 

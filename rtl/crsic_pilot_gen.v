@@ -60,10 +60,10 @@ module crsic_pilot_gen (
     // -----------------------------------------------------------------------
     // c_init and jump sequencer
     // -----------------------------------------------------------------------
-    // Stage 0 forms 7 (ns + 1) + l + 1, stages 1 to 8 multiply it by 2N + 1
-    // for the three cells at once, stages 9 to 11 jump one cell each.
+    // Cycle 0 forms 7 (ns + 1) + l + 1, cycles 1 to 8 multiply it by 2N + 1
+    // for the three cells at once and cycles 9 to 11 jump one cell each.
     reg         busy;
-    reg  [3:0]  stage;
+    reg  [3:0]  cycle_count;
     reg  [7:0]  symbol_term;
     reg  [17:0] product_0;
     reg  [17:0] product_1;
@@ -87,28 +87,28 @@ module crsic_pilot_gen (
     wire [8:0]  id_2       = pending_ids[26:18];
     wire [7:0]  ns_plus    = {3'd0, header_ns} + 8'd1;
     wire [7:0]  term       = ns_plus * 8'd7 + {5'd0, header_l} + 8'd1;
-    wire [3:0]  term_bit   = 4'd8 - stage;
+    wire [3:0]  term_bit   = 4'd8 - cycle_count;
     wire        multiplier = symbol_term[term_bit[2:0]];
-    wire        multiply   = busy & (stage >= 4'd1) & (stage <= 4'd8);
-    wire        jump       = busy & (stage >= 4'd9);
-    wire [1:0]  jump_cell  = stage[1:0] - 2'd1;
+    wire        multiply   = busy & (cycle_count >= 4'd1) & (cycle_count <= 4'd8);
+    wire        jump       = busy & (cycle_count >= 4'd9);
+    wire [1:0]  jump_cell  = cycle_count[1:0] - 2'd1;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             busy            <= 1'b0;
-            stage           <= 4'd0;
+            cycle_count     <= 4'd0;
             generator_ready <= 1'b0;
         end else if (header_now) begin
             generator_ready <= 1'b0;
         end else if (busy) begin
-            stage <= stage + 4'd1;
-            if (stage == 4'd11) begin
+            cycle_count <= cycle_count + 4'd1;
+            if (cycle_count == 4'd11) begin
                 busy            <= 1'b0;
                 generator_ready <= 1'b1;
             end
         end else if (header_waiting & ~generator_ready) begin
-            busy  <= 1'b1;
-            stage <= 4'd0;
+            busy        <= 1'b1;
+            cycle_count <= 4'd0;
         end
     end
 
@@ -117,7 +117,7 @@ module crsic_pilot_gen (
 
     crsic_clock_gate u_gate_term (
         .clk         (clk),
-        .enable      (busy & (stage == 4'd0)),
+        .enable      (busy & (cycle_count == 4'd0)),
         .test_enable (scan_en),
         .gated_clk   (clk_term)
     );
@@ -128,7 +128,7 @@ module crsic_pilot_gen (
 
     crsic_clock_gate u_gate_product (
         .clk         (clk),
-        .enable      (busy & (stage <= 4'd8)),
+        .enable      (busy & (cycle_count <= 4'd8)),
         .test_enable (scan_en),
         .gated_clk   (clk_product)
     );
@@ -241,7 +241,7 @@ module crsic_pilot_gen (
         .gated_clk   (clk_sequence)
     );
 
-    // The header loads the start of both symbols; each port 0 tone then
+    // The header loads the start of both symbols. Each port 0 tone then
     // shifts its pilot bits into a four-tone history.
     always @(posedge clk_sequence) begin
         if (header_now) begin

@@ -10,33 +10,32 @@ module crsic_pivot_chain (
     input  wire [23:0]  gram,
     input  wire [8:0]   gram_diagonal,
     input  wire [47:0]  loading,
-    output wire [47:0]  l21_digits_24,
-    output wire [47:0]  l31_digits_24,
+    output wire [41:0]  l21_digits_24,
+    output wire [41:0]  l31_digits_24,
     output wire [23:0]  rm1_digits_24,
     output wire [2:0]   shift1_24,
     output wire [2:0]   shift1_26,
-    output wire [59:0]  l32_digits_27,
+    output wire [47:0]  l32_digits_27,
     output wire [23:0]  rm2_digits_27,
     output wire [2:0]   shift2_27,
     output wire [2:0]   shift2_29,
     output wire [23:0]  rm3_digits_30,
     output wire [2:0]   shift3_30,
     output wire [2:0]   shift3_32,
-    output wire [59:0]  l32_digits_33,
-    output wire [47:0]  l31_digits_33,
-    output wire [47:0]  l21_digits_36
+    output wire [47:0]  l32_digits_33,
+    output wire [41:0]  l31_digits_33,
+    output wire [41:0]  l21_digits_36
 );
 
     // -----------------------------------------------------------------------
     // Constants
     // -----------------------------------------------------------------------
 
-    // row offsets of the Booth encoding, one product of 8 or 10 digits
+    // row offsets of the Booth encoding of one 8-digit product
     localparam [47:0] OFFSET_8  = 48'd0 - (48'd21845 << 20);
-    localparam [47:0] OFFSET_10 = 48'd0 - (48'd349525 << 20);
 
-    // d3 rows: two 10-digit products, +2047, and -2^35 for the biased A33 row
-    localparam [47:0] OFFSET_D3 = OFFSET_10 + OFFSET_10 + 48'd2047 - (48'd1 << 35);
+    // d3 rows: two 8-digit products, +2047, and -2^35 for the biased A33 row
+    localparam [47:0] OFFSET_D3 = OFFSET_8 + OFFSET_8 + 48'd2047 - (48'd1 << 35);
 
     // registers used per pipeline position
     localparam [36:3] USED = 34'h2_FFFF_FFD5;
@@ -45,7 +44,7 @@ module crsic_pivot_chain (
     // Arithmetic helpers
     // -----------------------------------------------------------------------
 
-    function [2:0] booth_digit;
+    function automatic [2:0] booth_digit;
         input [2:0] bits;
         begin
             booth_digit[0] = bits[1] ^ bits[0];
@@ -54,7 +53,19 @@ module crsic_pivot_chain (
         end
     endfunction
 
-    function [23:0] digits16;
+    function automatic [20:0] digits14;
+        input [13:0] v;
+        reg   [14:0] bits;
+        integer      i;
+        begin
+            bits = {v, 1'b0};
+            for (i = 0; i < 7; i = i + 1) begin
+                digits14[3 * i +: 3] = booth_digit(bits[2 * i +: 3]);
+            end
+        end
+    endfunction
+
+    function automatic [23:0] digits16;
         input [15:0] v;
         reg   [16:0] bits;
         integer      i;
@@ -66,20 +77,8 @@ module crsic_pivot_chain (
         end
     endfunction
 
-    function [29:0] digits20;
-        input [19:0] v;
-        reg   [20:0] bits;
-        integer      i;
-        begin
-            bits = {v, 1'b0};
-            for (i = 0; i < 10; i = i + 1) begin
-                digits20[3 * i +: 3] = booth_digit(bits[2 * i +: 3]);
-            end
-        end
-    endfunction
-
     // {negate bit, row + 2^20} of digit * m
-    function [21:0] booth_row;
+    function automatic [21:0] booth_row;
         input [19:0] m;
         input [2:0]  digit;
         input        negate;
@@ -94,7 +93,7 @@ module crsic_pivot_chain (
     endfunction
 
     // rows of an 8-digit product, the last negate bit in row 8
-    function [431:0] product8;
+    function automatic [431:0] product8;
         input [19:0] m;
         input [23:0] digits;
         input        negate;
@@ -116,31 +115,8 @@ module crsic_pivot_chain (
         end
     endfunction
 
-    // rows of a 10-digit product, the last negate bit in row 10
-    function [527:0] product10;
-        input [19:0] m;
-        input [29:0] digits;
-        input        negate;
-        reg   [21:0] row;
-        reg          last;
-        integer      i;
-        begin
-            product10 = 528'd0;
-            last      = 1'b0;
-            for (i = 0; i < 10; i = i + 1) begin
-                row = booth_row(m, digits[3 * i +: 3], negate);
-                product10[48 * i +: 48] = {27'd0, row[20:0]} << (2 * i);
-                if (i > 0) begin
-                    product10[48 * i + 2 * i - 2] = last;
-                end
-                last = row[21];
-            end
-            product10[480 + 18] = last;
-        end
-    endfunction
-
     // z * rm with the rounding offset 2^(k-1) - [z < 0], k = 12 + shift
-    function [479:0] scale_rows;
+    function automatic [479:0] scale_rows;
         input [19:0] z;
         input [23:0] digits;
         input [2:0]  shift;
@@ -156,7 +132,7 @@ module crsic_pivot_chain (
         end
     endfunction
 
-    function [95:0] csa;
+    function automatic [95:0] csa;
         input [47:0] x;
         input [47:0] y;
         input [47:0] z;
@@ -169,7 +145,7 @@ module crsic_pivot_chain (
     // Wallace trees
     // -----------------------------------------------------------------------
 
-    function [95:0] tree10;
+    function automatic [95:0] tree10;
         input [479:0] rows;
         reg [47:0] s0, c0, s1, c1, s2, c2, s3, c3;
         reg [47:0] s4, c4, s5, c5, s6, c6, s7, c7;
@@ -190,14 +166,13 @@ module crsic_pivot_chain (
         end
     endfunction
 
-    function [95:0] tree23;
-        input [1103:0] rows;
+    function automatic [95:0] tree19;
+        input [911:0] rows;
         reg [47:0] s0, c0, s1, c1, s2, c2, s3, c3;
         reg [47:0] s4, c4, s5, c5, s6, c6, s7, c7;
         reg [47:0] s8, c8, s9, c9, s10, c10, s11, c11;
         reg [47:0] s12, c12, s13, c13, s14, c14, s15, c15;
-        reg [47:0] s16, c16, s17, c17, s18, c18, s19, c19;
-        reg [47:0] s20, c20;
+        reg [47:0] s16, c16;
         begin
             {c0, s0} = csa(rows[47:0], rows[95:48], rows[143:96]);
             {c1, s1} = csa(rows[191:144], rows[239:192], rows[287:240]);
@@ -205,59 +180,41 @@ module crsic_pivot_chain (
             {c3, s3} = csa(rows[479:432], rows[527:480], rows[575:528]);
             {c4, s4} = csa(rows[623:576], rows[671:624], rows[719:672]);
             {c5, s5} = csa(rows[767:720], rows[815:768], rows[863:816]);
-            {c6, s6} = csa(rows[911:864], rows[959:912], rows[1007:960]);
 
-            {c7, s7} = csa(s0, c0, s1);
-            {c8, s8} = csa(c1, s2, c2);
-            {c9, s9} = csa(s3, c3, s4);
-            {c10, s10} = csa(c4, s5, c5);
-            {c11, s11} = csa(s6, c6, rows[1055:1008]);
+            {c6, s6} = csa(s0, c0, s1);
+            {c7, s7} = csa(c1, s2, c2);
+            {c8, s8} = csa(s3, c3, s4);
+            {c9, s9} = csa(c4, s5, c5);
 
-            {c12, s12} = csa(s7, c7, s8);
-            {c13, s13} = csa(c8, s9, c9);
-            {c14, s14} = csa(s10, c10, s11);
+            {c10, s10} = csa(s6, c6, s7);
+            {c11, s11} = csa(c7, s8, c8);
+            {c12, s12} = csa(s9, c9, rows[911:864]);
 
-            {c15, s15} = csa(s12, c12, s13);
-            {c16, s16} = csa(c13, s14, c14);
+            {c13, s13} = csa(s10, c10, s11);
+            {c14, s14} = csa(c11, s12, c12);
 
-            {c17, s17} = csa(s15, c15, s16);
-            {c18, s18} = csa(c16, c11, rows[1103:1056]);
+            {c15, s15} = csa(s13, c13, s14);
 
-            {c19, s19} = csa(s17, c17, s18);
-
-            {c20, s20} = csa(s19, c19, c18);
-            tree23 = {c20, s20};
+            {c16, s16} = csa(s15, c15, c14);
+            tree19 = {c16, s16};
         end
     endfunction
 
 
-    function [19:0] sat20;
-        input [31:0] v;
-        begin
-            sat20 = (v[31:19] == {13{v[31]}}) ? v[19:0] : {v[31], {19{~v[31]}}};
-        end
-    endfunction
 
-    function [15:0] sat16;
-        input [31:0] v;
-        begin
-            sat16 = (v[31:15] == {17{v[31]}}) ? v[15:0] : {v[31], {15{~v[31]}}};
-        end
-    endfunction
-
-    // sat(p >>> (12 + shift), 20) of a 36-bit product
-    function [19:0] scale_out;
+    // p >>> (12 + shift) of a 36-bit product, 16 bits
+    function automatic [15:0] scale_out;
         input [35:0] p;
         input [2:0]  shift;
         reg   [35:0] q;
         begin
             q = $signed(p) >>> (5'd12 + {2'd0, shift});
-            scale_out = sat20(q[31:0]);
+            scale_out = q[15:0];
         end
     endfunction
 
     // rnd(2 g rm, shift) before the shift: 2 g rm + 2^(shift-1) - [g < 0]
-    function [22:0] pivot_scale;
+    function automatic [22:0] pivot_scale;
         input [3:0]  g;
         input [15:0] rm;
         input [2:0]  shift;
@@ -273,12 +230,20 @@ module crsic_pivot_chain (
         end
     endfunction
 
-    // l * g with l in s16 and g in s4
-    function [29:0] small_product;
-        input [15:0] l;
+    // l * g with l in s14 and g in s4, from two Booth digits
+    function automatic [23:0] small_product;
+        input [13:0] l;
         input [3:0]  g;
+        reg   [21:0] low;
+        reg   [21:0] high;
+        reg   [95:0] partial;
         begin
-            small_product = $signed({{14{l[15]}}, l}) * $signed({{26{g[3]}}, g});
+            low     = booth_row({{6{l[13]}}, l}, booth_digit({g[1:0], 1'b0}), 1'b0);
+            high    = booth_row({{6{l[13]}}, l}, booth_digit(g[3:1]), 1'b0);
+            partial = csa({27'd0, low[20:0]},
+                          {25'd0, high[20:0], 1'b0, low[21]},
+                          {24'd0, 24'hB00000 | {21'd0, high[21], 2'd0}});
+            small_product = partial[23:0] + partial[71:48];
         end
     endfunction
 
@@ -303,74 +268,6 @@ module crsic_pivot_chain (
             end
         end
     endgenerate
-
-    // -----------------------------------------------------------------------
-    // Factors held for the lanes, one register per two positions
-    // -----------------------------------------------------------------------
-
-    reg [39:0] t_15;
-    reg [39:0] t_17;
-    reg [59:0] t_digits_15;
-    reg [59:0] t_digits_17;
-    reg [59:0] t_digits_19;
-    reg [59:0] t_digits_21;
-    reg [23:0] a33_14;
-    reg [23:0] a33_16;
-    reg [23:0] a33_18;
-    reg [23:0] a33_20;
-
-    reg [26:0] rm1_10;
-    reg [26:0] rm1_12;
-    reg [26:0] rm1_14;
-    reg [26:0] rm1_16;
-    reg [26:0] rm1_18;
-    reg [26:0] rm1_20;
-    reg [26:0] rm1_22;
-    reg [26:0] rm1_24;
-    reg [2:0]  shift1_26_q;
-
-    reg [47:0] l21_12;
-    reg [47:0] l21_14;
-    reg [47:0] l21_16;
-    reg [47:0] l21_18;
-    reg [47:0] l21_20;
-    reg [47:0] l21_22;
-    reg [47:0] l21_24;
-    reg [47:0] l21_26;
-    reg [47:0] l21_28;
-    reg [47:0] l21_30;
-    reg [47:0] l21_32;
-    reg [47:0] l21_34;
-    reg [47:0] l21_36;
-
-    reg [47:0] l31_12;
-    reg [47:0] l31_14;
-    reg [47:0] l31_16;
-    reg [47:0] l31_18;
-    reg [47:0] l31_20;
-    reg [47:0] l31_22;
-    reg [47:0] l31_24;
-    reg [47:0] l31_25;
-    reg [47:0] l31_27;
-    reg [47:0] l31_29;
-    reg [47:0] l31_31;
-    reg [47:0] l31_33;
-
-    reg [59:0] l32_23;
-    reg [59:0] l32_25;
-    reg [59:0] l32_27;
-    reg [59:0] l32_29;
-    reg [59:0] l32_31;
-    reg [59:0] l32_33;
-
-    reg [26:0] rm2_21;
-    reg [26:0] rm2_23;
-    reg [26:0] rm2_25;
-    reg [26:0] rm2_27;
-    reg [2:0]  shift2_29_q;
-
-    reg [26:0] rm3_30;
-    reg [2:0]  shift3_32_q;
 
     // -----------------------------------------------------------------------
     // Position 3: loading and Gram matrix
@@ -430,10 +327,15 @@ module crsic_pivot_chain (
     // Positions 10 and 11: l21 and l31
     // -----------------------------------------------------------------------
 
+    // |l21| and |l31| never exceed 4096: the pivot d1 is at least
+    // G11 * 4096 and |re G21|, |im G21| are at most G11 (likewise G31), so
+    // the 16-bit saturation never acts and 14 bits carry the values.
     reg [91:0] pivot_scaled_10;
     reg [2:0]  shift1_10;
-    reg [63:0] l_11;
-    reg [95:0] l_digits_11;
+    reg [55:0] l_11;
+    reg [83:0] l_digits_11;
+    reg [22:0] l_shifted [0:3];
+    integer    p;
 
     always @(posedge stage_clk[10]) begin
         pivot_scaled_10 <= {pivot_scale(matrix_9[15:12], rm1, shift1),
@@ -443,89 +345,115 @@ module crsic_pivot_chain (
         shift1_10       <= shift1;
     end
 
-    reg [15:0] l_next [0:3];
-    integer    p;
-
     always @(*) begin
         for (p = 0; p < 4; p = p + 1) begin
-            l_next[p] = sat16($signed({{9{pivot_scaled_10[23 * p + 22]}},
-                                       pivot_scaled_10[23 * p +: 23]}) >>> shift1_10);
+            l_shifted[p] = $signed(pivot_scaled_10[23 * p +: 23]) >>> shift1_10;
         end
     end
 
     always @(posedge stage_clk[11]) begin
-        l_11        <= {l_next[3], l_next[2], l_next[1], l_next[0]};
-        l_digits_11 <= {digits16(l_next[3]), digits16(l_next[2]),
-                        digits16(l_next[1]), digits16(l_next[0])};
+        l_11        <= {l_shifted[3][13:0], l_shifted[2][13:0], l_shifted[1][13:0], l_shifted[0][13:0]};
+        l_digits_11 <= {digits14(l_shifted[3][13:0]), digits14(l_shifted[2][13:0]),
+                        digits14(l_shifted[1][13:0]), digits14(l_shifted[0][13:0])};
     end
 
     // -----------------------------------------------------------------------
-    // Position 12: A22 - q2, t before saturation, A33 - q3 part of l31
+    // Positions 12 and 13: A22 - q2, t and A33 - rnd(l31 . A31)
     // -----------------------------------------------------------------------
 
-    wire [15:0] l21_re = l_11[15:0];
-    wire [15:0] l21_im = l_11[31:16];
-    wire [15:0] l31_re = l_11[47:32];
-    wire [15:0] l31_im = l_11[63:48];
+    wire [13:0] l21_re = l_11[13:0];
+    wire [13:0] l21_im = l_11[27:14];
+    wire [13:0] l31_re = l_11[41:28];
+    wire [13:0] l31_im = l_11[55:42];
     wire [3:0]  g21_re = matrix_11[3:0];
     wire [3:0]  g21_im = matrix_11[7:4];
     wire [3:0]  g31_re = matrix_11[11:8];
     wire [3:0]  g31_im = matrix_11[15:12];
-    wire [3:0]  g32_re = matrix_11[19:16];
-    wire [3:0]  g32_im = matrix_11[23:20];
-    wire [15:0] lambda2 = matrix_11[39:24];
-    wire [15:0] lambda3 = matrix_11[55:40];
-    wire [2:0]  diagonal2 = matrix_11[58:56];
-    wire [2:0]  diagonal3 = matrix_11[61:59];
 
-    wire signed [29:0] l21_g21_re = small_product(l21_re, g21_re);
-    wire signed [29:0] l21_g21_im = small_product(l21_im, g21_im);
-    wire signed [29:0] l31_g21_re = small_product(l31_re, g21_re);
-    wire signed [29:0] l31_g21_im = small_product(l31_im, g21_im);
-    wire signed [29:0] l31i_g21_re = small_product(l31_im, g21_re);
-    wire signed [29:0] l31r_g21_im = small_product(l31_re, g21_im);
-    wire signed [29:0] l31_g31_re = small_product(l31_re, g31_re);
-    wire signed [29:0] l31_g31_im = small_product(l31_im, g31_im);
+    // products of l with the halved G, exact
+    wire [23:0] l21g21_re = small_product(l21_re, g21_re);
+    wire [23:0] l21g21_im = small_product(l21_im, g21_im);
+    wire [23:0] l31g21_re = small_product(l31_re, g21_re);
+    wire [23:0] l31g21_im = small_product(l31_im, g21_im);
+    wire [23:0] l31ig21_re = small_product(l31_im, g21_re);
+    wire [23:0] l31rg21_im = small_product(l31_re, g21_im);
+    wire [23:0] l31g31_re = small_product(l31_re, g31_re);
+    wire [23:0] l31g31_im = small_product(l31_im, g31_im);
 
-    // G is held halved, so each product of l and G counts twice
-    wire signed [29:0] a22 = $signed({14'd0, lambda2}) + $signed({14'd0, diagonal2, 13'd0});
-    wire signed [29:0] a33 = $signed({14'd0, lambda3}) + $signed({14'd0, diagonal3, 13'd0});
-    wire signed [29:0] q2_half = l21_g21_re + l21_g21_im;
-    wire signed [29:0] t_re_half = l31_g21_re + l31_g21_im;
-    wire signed [29:0] t_im_half = l31i_g21_re - l31r_g21_im;
-    wire signed [29:0] q3_half = l31_g31_re + l31_g31_im;
-
-    reg [29:0] d2_12;
-    reg [23:0] t_re_12;
-    reg [23:0] t_im_12;
-    reg [23:0] a33_12;
-
-    wire signed [29:0] d2_next   = a22 - (q2_half <<< 1);
-    wire signed [29:0] t_re_next = $signed({{13{g32_re[3]}}, g32_re, 13'd0}) - (t_re_half <<< 1);
-    wire signed [29:0] t_im_next = $signed({{13{g32_im[3]}}, g32_im, 13'd0}) - (t_im_half <<< 1);
-    wire signed [29:0] a33_next  = a33 - (q3_half <<< 1);
+    reg [143:0] products_12;
+    reg [45:0]  matrix_12;
 
     always @(posedge stage_clk[12]) begin
-        d2_12   <= d2_next;
-        t_re_12 <= t_re_next[23:0];
-        t_im_12 <= t_im_next[23:0];
-        a33_12  <= a33_next[23:0];
+        products_12 <= {l31g31_im[17:0], l31g31_re[17:0], l31rg21_im[17:0], l31ig21_re[17:0],
+                        l31g21_im[17:0], l31g21_re[17:0], l21g21_im[17:0], l21g21_re[17:0]};
+        matrix_12   <= {matrix_11[61:24], matrix_11[23:16]};
     end
 
-    // -----------------------------------------------------------------------
-    // Positions 13 to 18: t and rm2 = recip(clampd(A22 - q2))
-    // -----------------------------------------------------------------------
+    // twice a product, sign-extended to 30 bits
+    function automatic [29:0] twice;
+        input [17:0] product;
+        begin
+            twice = {{11{product[17]}}, product, 1'b0};
+        end
+    endfunction
 
-    reg [39:0] t_13;
-    reg [59:0] t_digits_13;
+    function automatic [29:0] add4;
+        input [29:0] a;
+        input [29:0] b;
+        input [29:0] c;
+        input [29:0] d;
+        reg   [95:0] first;
+        reg   [95:0] second;
+        begin
+            first  = csa({18'd0, a}, {18'd0, b}, {18'd0, c});
+            second = csa(first[47:0], first[95:48], {18'd0, d});
+            add4   = second[29:0] + second[77:48];
+        end
+    endfunction
 
-    wire [19:0] t_re_sat = sat20({{8{t_re_12[23]}}, t_re_12});
-    wire [19:0] t_im_sat = sat20({{8{t_im_12[23]}}, t_im_12});
+    function automatic [29:0] add3;
+        input [29:0] a;
+        input [29:0] b;
+        input [29:0] c;
+        reg   [95:0] first;
+        begin
+            first = csa({18'd0, a}, {18'd0, b}, {18'd0, c});
+            add3  = first[29:0] + first[77:48];
+        end
+    endfunction
+
+    wire [3:0]  g32_re    = matrix_12[3:0];
+    wire [3:0]  g32_im    = matrix_12[7:4];
+    wire [15:0] lambda2   = matrix_12[23:8];
+    wire [15:0] lambda3   = matrix_12[39:24];
+    wire [2:0]  diagonal2 = matrix_12[42:40];
+    wire [2:0]  diagonal3 = matrix_12[45:43];
+
+    // G is held halved, so l . G counts twice. |t| stays below 2^17, so its
+    // 20-bit saturation never acts.
+    // negated terms as inversions, their +1s in the low bits of the G row
+    wire [29:0] d2_next   = add4({14'd0, lambda2}, {14'd0, diagonal2, 13'd2},
+                                 ~twice(products_12[17:0]), ~twice(products_12[35:18]));
+    wire [29:0] t_re_next = add3({{13{g32_re[3]}}, g32_re, 13'd2},
+                                 ~twice(products_12[53:36]), ~twice(products_12[71:54]));
+    wire [29:0] t_im_next = add3({{13{g32_im[3]}}, g32_im, 13'd1},
+                                 ~twice(products_12[89:72]), twice(products_12[107:90]));
+    wire [29:0] a33_next  = add4({14'd0, lambda3}, {14'd0, diagonal3, 13'd2},
+                                 ~twice(products_12[125:108]), ~twice(products_12[143:126]));
+
+    reg  [29:0] d2_13;
+    reg  [39:0] t_13;
+    reg  [23:0] a33_13;
 
     always @(posedge stage_clk[13]) begin
-        t_13        <= {t_im_sat, t_re_sat};
-        t_digits_13 <= {digits20(t_im_sat), digits20(t_re_sat)};
+        d2_13  <= d2_next;
+        t_13   <= {t_im_next[19:0], t_re_next[19:0]};
+        a33_13 <= a33_next[23:0];
     end
+
+    // -----------------------------------------------------------------------
+    // Positions 14 to 19: rm2 = recip(clampd(A22 - q2))
+    // -----------------------------------------------------------------------
 
     wire [15:0] rm2;
     wire [23:0] rm2_digits;
@@ -534,86 +462,120 @@ module crsic_pivot_chain (
     crsic_recip u_recip2 (
         .clk       (clk),
         .scan_en   (scan_en),
-        .load      (load[18:13]),
-        .d         (d2_12),
+        .load      (load[19:14]),
+        .d         (d2_13),
         .rm        (rm2),
         .rm_digits (rm2_digits),
         .shift     (shift2)
     );
 
     // -----------------------------------------------------------------------
-    // Positions 19 to 21: l32 = sat(div(t, d2), 20)
+    // Positions 20 to 22: l32 = sat(div(t, d2), 20)
     // -----------------------------------------------------------------------
 
-    reg  [71:0] l32_re_19;
-    reg  [71:0] l32_im_19;
-    reg  [26:0] rm2_19;
-    reg  [35:0] l32_re_20;
-    reg  [35:0] l32_im_20;
-    reg  [39:0] l32_21;
-    reg  [59:0] l32_digits_21;
+    // |l32| stays below 2^14, so the saturation never acts and 16 bits carry
+    // it: |l32| <= |x2'| / |x1'| with x1' and x2' the loaded pilot columns
+    // orthogonal to cell 0, at most sqrt(8 / 1.5) in Q12 unless cells 0 and 1
+    // are collinear, where t shrinks with d2 and |l32| <= |G32| / G11.
 
-    wire [95:0] l32_re_tree = tree10(scale_rows(t_17[19:0], rm2_digits, shift2));
-    wire [95:0] l32_im_tree = tree10(scale_rows(t_17[39:20], rm2_digits, shift2));
+    reg  [39:0] t_15;
+    reg  [39:0] t_17;
+    reg  [39:0] t_19;
+    reg  [39:0] t_21;
+    reg  [23:0] a33_15;
+    reg  [23:0] a33_17;
+    reg  [23:0] a33_19;
+    reg  [23:0] a33_21;
+
+    always @(posedge stage_clk[15]) begin
+        t_15   <= t_13;
+        a33_15 <= a33_13;
+    end
+
+    always @(posedge stage_clk[17]) begin
+        t_17   <= t_15;
+        a33_17 <= a33_15;
+    end
 
     always @(posedge stage_clk[19]) begin
-        l32_re_19 <= {l32_re_tree[83:48], l32_re_tree[35:0]};
-        l32_im_19 <= {l32_im_tree[83:48], l32_im_tree[35:0]};
-        rm2_19    <= {shift2, rm2_digits};
+        t_19   <= t_17;
+        a33_19 <= a33_17;
     end
-
-    always @(posedge stage_clk[20]) begin
-        l32_re_20 <= l32_re_19[71:36] + l32_re_19[35:0];
-        l32_im_20 <= l32_im_19[71:36] + l32_im_19[35:0];
-    end
-
-    wire [19:0] l32_re_next = scale_out(l32_re_20, rm2_19[26:24]);
-    wire [19:0] l32_im_next = scale_out(l32_im_20, rm2_19[26:24]);
 
     always @(posedge stage_clk[21]) begin
-        l32_21        <= {l32_im_next, l32_re_next};
-        l32_digits_21 <= {digits20(l32_im_next), digits20(l32_re_next)};
+        t_21   <= t_19;
+        a33_21 <= a33_19;
+    end
+
+    reg  [71:0] l32_re_20;
+    reg  [71:0] l32_im_20;
+    reg  [35:0] l32_re_21;
+    reg  [35:0] l32_im_21;
+    reg  [26:0] rm2_21;
+    reg  [31:0] l32_22;
+    reg  [47:0] l32_digits_22;
+
+    wire [95:0] l32_re_tree = tree10(scale_rows(t_19[19:0], rm2_digits, shift2));
+    wire [95:0] l32_im_tree = tree10(scale_rows(t_19[39:20], rm2_digits, shift2));
+
+    always @(posedge stage_clk[20]) begin
+        l32_re_20 <= {l32_re_tree[83:48], l32_re_tree[35:0]};
+        l32_im_20 <= {l32_im_tree[83:48], l32_im_tree[35:0]};
+    end
+
+    always @(posedge stage_clk[21]) begin
+        l32_re_21 <= l32_re_20[71:36] + l32_re_20[35:0];
+        l32_im_21 <= l32_im_20[71:36] + l32_im_20[35:0];
+        rm2_21    <= {shift2, rm2_digits};
+    end
+
+    wire [15:0] l32_re_next = scale_out(l32_re_21, rm2_21[26:24]);
+    wire [15:0] l32_im_next = scale_out(l32_im_21, rm2_21[26:24]);
+
+    always @(posedge stage_clk[22]) begin
+        l32_22        <= {l32_im_next, l32_re_next};
+        l32_digits_22 <= {digits16(l32_im_next), digits16(l32_re_next)};
     end
 
     // -----------------------------------------------------------------------
-    // Positions 22 and 23: A33 - q3
+    // Positions 23 and 24: A33 - q3
     // -----------------------------------------------------------------------
 
     // q3 = rnd(l31 . A31) + rnd(l32 . t); both dot products are never
     // negative (l31 follows the sign of A31, l32 that of t), so
     // A33 - q3 = floor((A33' 4096 - l32 . t + 2047) / 4096) with
     // A33' = A33 - rnd(l31 . A31).
-    reg  [1103:0] d3_rows;
-    reg  [527:0]  d3_re;
-    reg  [527:0]  d3_im;
-    reg  [43:0]   d3_sum_22;
-    reg  [43:0]   d3_carry_22;
-    reg  [29:0]   d3_23;
+    reg  [911:0] d3_rows;
+    reg  [431:0] d3_re;
+    reg  [431:0] d3_im;
+    reg  [43:0]  d3_sum_23;
+    reg  [43:0]  d3_carry_23;
+    reg  [29:0]  d3_24;
 
     always @(*) begin
-        d3_re   = product10(l32_21[19:0], t_digits_21[29:0], 1'b1);
-        d3_im   = product10(l32_21[39:20], t_digits_21[59:30], 1'b1);
-        d3_rows = {d3_re[479:0], d3_im[479:0],
-                   12'd0, ~a33_20[23], a33_20[22:0], 12'd0,
-                   d3_im[527:480],
-                   d3_re[527:480] | OFFSET_D3};
+        d3_re   = product8(t_21[19:0], l32_digits_22[23:0], 1'b1);
+        d3_im   = product8(t_21[39:20], l32_digits_22[47:24], 1'b1);
+        d3_rows = {d3_re[383:0], d3_im[383:0],
+                   12'd0, ~a33_21[23], a33_21[22:0], 12'd0,
+                   d3_im[431:384],
+                   d3_re[431:384] | OFFSET_D3};
     end
 
-    wire [95:0] d3_tree = tree23(d3_rows);
-
-    always @(posedge stage_clk[22]) begin
-        d3_sum_22   <= d3_tree[43:0];
-        d3_carry_22 <= d3_tree[91:48];
-    end
-
-    wire [43:0] d3_total = d3_sum_22 + d3_carry_22;
+    wire [95:0] d3_tree = tree19(d3_rows);
 
     always @(posedge stage_clk[23]) begin
-        d3_23 <= d3_total[41:12];
+        d3_sum_23   <= d3_tree[43:0];
+        d3_carry_23 <= d3_tree[91:48];
+    end
+
+    wire [43:0] d3_total = d3_sum_23 + d3_carry_23;
+
+    always @(posedge stage_clk[24]) begin
+        d3_24 <= d3_total[41:12];
     end
 
     // -----------------------------------------------------------------------
-    // Positions 24 to 29: rm3 = recip(clampd(A33 - q3))
+    // Positions 25 to 30: rm3 = recip(clampd(A33 - q3))
     // -----------------------------------------------------------------------
 
     wire [15:0] rm3;
@@ -623,16 +585,67 @@ module crsic_pivot_chain (
     crsic_recip u_recip3 (
         .clk       (clk),
         .scan_en   (scan_en),
-        .load      (load[29:24]),
-        .d         (d3_23),
+        .load      (load[30:25]),
+        .d         (d3_24),
         .rm        (rm3),
         .rm_digits (rm3_digits),
         .shift     (shift3)
     );
 
     // -----------------------------------------------------------------------
-    // Factor registers
+    // Factors held for the lanes, one register per two positions
     // -----------------------------------------------------------------------
+
+    reg [26:0] rm1_10;
+    reg [26:0] rm1_12;
+    reg [26:0] rm1_14;
+    reg [26:0] rm1_16;
+    reg [26:0] rm1_18;
+    reg [26:0] rm1_20;
+    reg [26:0] rm1_22;
+    reg [26:0] rm1_24;
+    reg [2:0]  shift1_26_q;
+
+    reg [41:0] l21_12;
+    reg [41:0] l21_14;
+    reg [41:0] l21_16;
+    reg [41:0] l21_18;
+    reg [41:0] l21_20;
+    reg [41:0] l21_22;
+    reg [41:0] l21_24;
+    reg [41:0] l21_26;
+    reg [41:0] l21_28;
+    reg [41:0] l21_30;
+    reg [41:0] l21_32;
+    reg [41:0] l21_34;
+    reg [41:0] l21_36;
+
+    reg [41:0] l31_12;
+    reg [41:0] l31_14;
+    reg [41:0] l31_16;
+    reg [41:0] l31_18;
+    reg [41:0] l31_20;
+    reg [41:0] l31_22;
+    reg [41:0] l31_24;
+    reg [41:0] l31_25;
+    reg [41:0] l31_27;
+    reg [41:0] l31_29;
+    reg [41:0] l31_31;
+    reg [41:0] l31_33;
+
+    reg [47:0] l32_23;
+    reg [47:0] l32_25;
+    reg [47:0] l32_27;
+    reg [47:0] l32_29;
+    reg [47:0] l32_31;
+    reg [47:0] l32_33;
+
+    reg [26:0] rm2_23;
+    reg [26:0] rm2_25;
+    reg [26:0] rm2_27;
+    reg [2:0]  shift2_29_q;
+
+    reg [2:0]  shift3_32_q;
 
     always @(posedge stage_clk[10]) begin
         rm1_10 <= {shift1, rm1_digits};
@@ -640,55 +653,32 @@ module crsic_pivot_chain (
 
     always @(posedge stage_clk[12]) begin
         rm1_12 <= rm1_10;
-        l21_12 <= l_digits_11[47:0];
-        l31_12 <= l_digits_11[95:48];
+        l21_12 <= l_digits_11[41:0];
+        l31_12 <= l_digits_11[83:42];
     end
 
     always @(posedge stage_clk[14]) begin
         rm1_14 <= rm1_12;
         l21_14 <= l21_12;
         l31_14 <= l31_12;
-        a33_14 <= a33_12;
-    end
-
-    always @(posedge stage_clk[15]) begin
-        t_15        <= t_13;
-        t_digits_15 <= t_digits_13;
     end
 
     always @(posedge stage_clk[16]) begin
         rm1_16 <= rm1_14;
         l21_16 <= l21_14;
         l31_16 <= l31_14;
-        a33_16 <= a33_14;
-    end
-
-    always @(posedge stage_clk[17]) begin
-        t_17        <= t_15;
-        t_digits_17 <= t_digits_15;
     end
 
     always @(posedge stage_clk[18]) begin
         rm1_18 <= rm1_16;
         l21_18 <= l21_16;
         l31_18 <= l31_16;
-        a33_18 <= a33_16;
-    end
-
-    always @(posedge stage_clk[19]) begin
-        t_digits_19 <= t_digits_17;
     end
 
     always @(posedge stage_clk[20]) begin
         rm1_20 <= rm1_18;
         l21_20 <= l21_18;
         l31_20 <= l31_18;
-        a33_20 <= a33_18;
-    end
-
-    always @(posedge stage_clk[21]) begin
-        t_digits_21 <= t_digits_19;
-        rm2_21      <= rm2_19;
     end
 
     always @(posedge stage_clk[22]) begin
@@ -698,7 +688,7 @@ module crsic_pivot_chain (
     end
 
     always @(posedge stage_clk[23]) begin
-        l32_23 <= l32_digits_21;
+        l32_23 <= l32_digits_22;
         rm2_23 <= rm2_21;
     end
 
@@ -737,7 +727,6 @@ module crsic_pivot_chain (
 
     always @(posedge stage_clk[30]) begin
         l21_30 <= l21_28;
-        rm3_30 <= {shift3, rm3_digits};
     end
 
     always @(posedge stage_clk[31]) begin
@@ -747,7 +736,7 @@ module crsic_pivot_chain (
 
     always @(posedge stage_clk[32]) begin
         l21_32      <= l21_30;
-        shift3_32_q <= rm3_30[26:24];
+        shift3_32_q <= shift3;
     end
 
     always @(posedge stage_clk[33]) begin
@@ -772,8 +761,8 @@ module crsic_pivot_chain (
     assign rm2_digits_27 = rm2_27[23:0];
     assign shift2_27     = rm2_27[26:24];
     assign shift2_29     = shift2_29_q;
-    assign rm3_digits_30 = rm3_30[23:0];
-    assign shift3_30     = rm3_30[26:24];
+    assign rm3_digits_30 = rm3_digits;
+    assign shift3_30     = shift3;
     assign shift3_32     = shift3_32_q;
     assign l32_digits_33 = l32_33;
     assign l31_digits_33 = l31_33;

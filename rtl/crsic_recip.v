@@ -18,7 +18,7 @@ module crsic_recip (
     // -----------------------------------------------------------------------
 
     // SEED[i] = floor((2^19 / (129 + 2i) + 1) / 2), packed 11 bits per entry
-    function [703:0] seed_table;
+    function automatic [703:0] seed_table;
         input integer unused;
         integer i;
         integer q;
@@ -43,7 +43,7 @@ module crsic_recip (
     // Arithmetic helpers
     // -----------------------------------------------------------------------
 
-    function [2:0] booth_digit;
+    function automatic [2:0] booth_digit;
         input [2:0] bits;
         begin
             booth_digit[0] = bits[1] ^ bits[0];
@@ -53,7 +53,7 @@ module crsic_recip (
     endfunction
 
     // {negate bit, row + 2^12} of digit * m
-    function [13:0] booth_row;
+    function automatic [13:0] booth_row;
         input [11:0] m;
         input [2:0]  digit;
         input        negate;
@@ -67,7 +67,7 @@ module crsic_recip (
         end
     endfunction
 
-    function [59:0] csa;
+    function automatic [59:0] csa;
         input [29:0] x;
         input [29:0] y;
         input [29:0] z;
@@ -76,7 +76,7 @@ module crsic_recip (
         end
     endfunction
 
-    function [59:0] tree11;
+    function automatic [59:0] tree11;
         input [329:0] rows;
         reg [29:0] s0, c0, s1, c1, s2, c2, s3, c3;
         reg [29:0] s4, c4, s5, c5, s6, c6, s7, c7;
@@ -99,7 +99,7 @@ module crsic_recip (
         end
     endfunction
 
-    function [59:0] tree8;
+    function automatic [59:0] tree8;
         input [239:0] rows;
         reg [29:0] s0, c0, s1, c1, s2, c2, s3, c3;
         reg [29:0] s4, c4, s5, c5;
@@ -145,10 +145,10 @@ module crsic_recip (
     reg  [2:0]  norm_shift;
 
     always @(*) begin
+        // A pivot never exceeds its diagonal entry A(c,c) <= 98303 because q2
+        // and q3 are never negative, so only the lower clamp can act.
         if ($signed(d) < 30'sd512) begin
             clamped = 17'd512;
-        end else if ($signed(d) > 30'sd131071) begin
-            clamped = 17'd131071;
         end else begin
             clamped = d[16:0];
         end

@@ -6,16 +6,34 @@
 module crsic_rhs_delay (
     input  wire         clk,
     input  wire         scan_en,
-    input  wire [10:0]  load,
-    input  wire [479:0] rhs_in,
-    output wire [479:0] rhs_out
+    input  wire [11:0]  load,
+    input  wire         second_pass,
+    input  wire [479:0] rhs_sum,
+    input  wire [479:0] rhs_carry,
+    output reg  [239:0] rhs_lanes
 );
+
+    // -----------------------------------------------------------------------
+    // Carry-propagate adds of the correlator, one per value
+    // -----------------------------------------------------------------------
+
+    wire [479:0] rhs_in;
+
+    genvar g;
+    generate
+        for (g = 0; g < 24; g = g + 1) begin : value_add
+            assign rhs_in[20 * g +: 20] = rhs_sum[20 * g +: 20] + rhs_carry[20 * g +: 20];
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Delay line
+    // -----------------------------------------------------------------------
 
     // Every register keeps its token for two advances, so one register per
     // two pipeline stages is enough.
-    genvar g;
     generate
-        for (g = 0; g < 11; g = g + 1) begin : hold
+        for (g = 0; g < 10; g = g + 1) begin : hold
             wire        hold_clk;
             reg [479:0] value;
 
@@ -38,6 +56,49 @@ module crsic_rhs_delay (
         end
     endgenerate
 
-    assign rhs_out = hold[10].value;
+    // -----------------------------------------------------------------------
+    // Lane inputs, antennas 0 and 1 first, then antennas 2 and 3
+    // -----------------------------------------------------------------------
+
+    wire [479:0] last = hold[9].value;
+    wire         upper_clk;
+    wire         lanes_clk;
+    reg  [239:0] upper;
+    reg  [239:0] first_half;
+    reg  [239:0] second_half;
+    integer      lane;
+    integer      cell_index;
+
+    // {cell_index, lane} order of the lane inputs
+    always @(*) begin
+        for (lane = 0; lane < 2; lane = lane + 1) begin
+            for (cell_index = 0; cell_index < 3; cell_index = cell_index + 1) begin
+                first_half[120 * lane + 40 * cell_index +: 40]  = last[40 * (4 * cell_index + lane) +: 40];
+                second_half[120 * lane + 40 * cell_index +: 40] = last[40 * (4 * cell_index + 2 + lane) +: 40];
+            end
+        end
+    end
+
+    crsic_clock_gate u_gate_upper (
+        .clk         (clk),
+        .enable      (load[10]),
+        .test_enable (scan_en),
+        .gated_clk   (upper_clk)
+    );
+
+    crsic_clock_gate u_gate_lanes (
+        .clk         (clk),
+        .enable      (load[10] | load[11]),
+        .test_enable (scan_en),
+        .gated_clk   (lanes_clk)
+    );
+
+    always @(posedge upper_clk) begin
+        upper <= second_half;
+    end
+
+    always @(posedge lanes_clk) begin
+        rhs_lanes <= second_pass ? upper : first_half;
+    end
 
 endmodule

@@ -81,7 +81,8 @@ module crsic_solver #(
 
     wire [23:0]  gram;
     wire [8:0]   gram_diagonal;
-    wire [479:0] rhs;
+    wire [479:0] rhs_sum;
+    wire [479:0] rhs_carry;
 
     crsic_correlator u_correlator (
         .clk           (clk),
@@ -93,43 +94,46 @@ module crsic_solver #(
         .in_y          (in_y),
         .gram          (gram),
         .gram_diagonal (gram_diagonal),
-        .rhs           (rhs)
+        .rhs_sum       (rhs_sum),
+        .rhs_carry     (rhs_carry)
     );
 
     // -----------------------------------------------------------------------
-    // Right-hand sides, positions 4 to 25
+    // Right-hand sides, positions 3 to 25
     // -----------------------------------------------------------------------
 
-    wire [479:0] rhs_lanes;
+    wire [239:0] rhs_lanes;
 
     crsic_rhs_delay u_rhs_delay (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .load    ({load[24], load[22], load[20], load[18], load[16], load[14],
-                   load[12], load[10], load[8], load[6], load[4]}),
-        .rhs_in  (rhs),
-        .rhs_out (rhs_lanes)
+        .clk         (clk),
+        .scan_en     (scan_en),
+        .load        ({load[LANE_START+1], load[LANE_START], load[22], load[20], load[18], load[16],
+                       load[14], load[12], load[10], load[8], load[6], load[4]}),
+        .second_pass (valid[LANE_START]),
+        .rhs_sum     (rhs_sum),
+        .rhs_carry   (rhs_carry),
+        .rhs_lanes   (rhs_lanes)
     );
 
     // -----------------------------------------------------------------------
     // Pivot chain, positions 3 to 36
     // -----------------------------------------------------------------------
 
-    wire [47:0] l21_digits_24;
-    wire [47:0] l31_digits_24;
+    wire [41:0] l21_digits_24;
+    wire [41:0] l31_digits_24;
     wire [23:0] rm1_digits_24;
     wire [2:0]  shift1_24;
     wire [2:0]  shift1_26;
-    wire [59:0] l32_digits_27;
+    wire [47:0] l32_digits_27;
     wire [23:0] rm2_digits_27;
     wire [2:0]  shift2_27;
     wire [2:0]  shift2_29;
     wire [23:0] rm3_digits_30;
     wire [2:0]  shift3_30;
     wire [2:0]  shift3_32;
-    wire [59:0] l32_digits_33;
-    wire [47:0] l31_digits_33;
-    wire [47:0] l21_digits_36;
+    wire [47:0] l32_digits_33;
+    wire [41:0] l31_digits_33;
+    wire [41:0] l21_digits_36;
 
     crsic_pivot_chain u_pivot_chain (
         .clk           (clk),
@@ -163,25 +167,15 @@ module crsic_solver #(
     // the second pass of the token at LANE_START + k + 1.
     wire [14:0] lane_load = (valid[LANE_START+14:LANE_START] | valid[LANE_START+15:LANE_START+1])
                           & {15{advance}};
-    wire        second_pass = valid[LANE_START + 1];
-
     wire [96*LANES-1:0] lane_est;
 
     generate
         for (g = 0; g < LANES; g = g + 1) begin : lane
-            wire [119:0] lane_rhs;
-            genvar c;
-
-            for (c = 0; c < 3; c = c + 1) begin : per_cell
-                assign lane_rhs[40 * c +: 40] = second_pass ? rhs_lanes[40 * (4 * c + LANES + g) +: 40]
-                                                            : rhs_lanes[40 * (4 * c + g) +: 40];
-            end
-
             crsic_subst_lane u_lane (
                 .clk           (clk),
                 .scan_en       (scan_en),
                 .load          (lane_load),
-                .rhs           (lane_rhs),
+                .rhs           (rhs_lanes[120 * g +: 120]),
                 .l21_digits_1  (l21_digits_24),
                 .l31_digits_1  (l31_digits_24),
                 .rm1_digits_1  (rm1_digits_24),

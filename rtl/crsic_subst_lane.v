@@ -8,21 +8,21 @@ module crsic_subst_lane (
     input  wire         scan_en,
     input  wire [14:0]  load,
     input  wire [119:0] rhs,
-    input  wire [47:0]  l21_digits_1,
-    input  wire [47:0]  l31_digits_1,
+    input  wire [41:0]  l21_digits_1,
+    input  wire [41:0]  l31_digits_1,
     input  wire [23:0]  rm1_digits_1,
     input  wire [2:0]   shift1_1,
     input  wire [2:0]   shift1_3,
-    input  wire [59:0]  l32_digits_4,
+    input  wire [47:0]  l32_digits_4,
     input  wire [23:0]  rm2_digits_4,
     input  wire [2:0]   shift2_4,
     input  wire [2:0]   shift2_6,
     input  wire [23:0]  rm3_digits_7,
     input  wire [2:0]   shift3_7,
     input  wire [2:0]   shift3_9,
-    input  wire [59:0]  l32_digits_10,
-    input  wire [47:0]  l31_digits_10,
-    input  wire [47:0]  l21_digits_13,
+    input  wire [47:0]  l32_digits_10,
+    input  wire [41:0]  l31_digits_10,
+    input  wire [41:0]  l21_digits_13,
     output wire [95:0]  est
 );
 
@@ -30,16 +30,17 @@ module crsic_subst_lane (
     // Constants
     // -----------------------------------------------------------------------
 
-    // row offsets of the Booth encoding, one product of 8 or 10 digits
+    // The factors arrive as Booth digits, 7 for l21 and l31 (|l| <= 4096)
+    // and 8 for l32 and the reciprocals. Row offsets of one product follow.
+    localparam [47:0] OFFSET_7  = 48'd0 - (48'd5461 << 20);
     localparam [47:0] OFFSET_8  = 48'd0 - (48'd21845 << 20);
-    localparam [47:0] OFFSET_10 = 48'd0 - (48'd349525 << 20);
 
     // -----------------------------------------------------------------------
     // Arithmetic helpers
     // -----------------------------------------------------------------------
 
     // {negate bit, row + 2^20} of digit * m
-    function [21:0] booth_row;
+    function automatic [21:0] booth_row;
         input [19:0] m;
         input [2:0]  digit;
         input        negate;
@@ -53,8 +54,31 @@ module crsic_subst_lane (
         end
     endfunction
 
+    // rows of a 7-digit product, the last negate bit in row 7
+    function automatic [383:0] product7;
+        input [19:0] m;
+        input [20:0] digits;
+        input        negate;
+        reg   [21:0] row;
+        reg          last;
+        integer      i;
+        begin
+            product7 = 384'd0;
+            last     = 1'b0;
+            for (i = 0; i < 7; i = i + 1) begin
+                row = booth_row(m, digits[3 * i +: 3], negate);
+                product7[48 * i +: 48] = {27'd0, row[20:0]} << (2 * i);
+                if (i > 0) begin
+                    product7[48 * i + 2 * i - 2] = last;
+                end
+                last = row[21];
+            end
+            product7[336 + 12] = last;
+        end
+    endfunction
+
     // rows of an 8-digit product, the last negate bit in row 8
-    function [431:0] product8;
+    function automatic [431:0] product8;
         input [19:0] m;
         input [23:0] digits;
         input        negate;
@@ -76,32 +100,24 @@ module crsic_subst_lane (
         end
     endfunction
 
-    // rows of a 10-digit product, the last negate bit in row 10
-    function [527:0] product10;
-        input [19:0] m;
-        input [29:0] digits;
-        input        negate;
-        reg   [21:0] row;
-        reg          last;
-        integer      i;
+    // re or im part of a complex product with the factor as digits:
+    // first * digits_first +- second * digits_second
+    function automatic [767:0] complex_rows7;
+        input [19:0] first;
+        input [20:0] digits_first;
+        input [19:0] second;
+        input [20:0] digits_second;
+        input        negate_second;
+        reg   [383:0] p;
+        reg   [383:0] q;
         begin
-            product10 = 528'd0;
-            last      = 1'b0;
-            for (i = 0; i < 10; i = i + 1) begin
-                row = booth_row(m, digits[3 * i +: 3], negate);
-                product10[48 * i +: 48] = {27'd0, row[20:0]} << (2 * i);
-                if (i > 0) begin
-                    product10[48 * i + 2 * i - 2] = last;
-                end
-                last = row[21];
-            end
-            product10[480 + 18] = last;
+            p = product7(first, digits_first, 1'b0);
+            q = product7(second, digits_second, negate_second);
+            complex_rows7 = {p[335:0], q[335:0], q[383:336], p[383:336] | (OFFSET_7 + OFFSET_7)};
         end
     endfunction
 
-    // re or im part of a complex product, one factor as digits:
-    // first * digits_first + sign * second * digits_second
-    function [863:0] cmul_rows8;
+    function automatic [863:0] complex_rows8;
         input [19:0] first;
         input [23:0] digits_first;
         input [19:0] second;
@@ -112,27 +128,12 @@ module crsic_subst_lane (
         begin
             p = product8(first, digits_first, 1'b0);
             q = product8(second, digits_second, negate_second);
-            cmul_rows8 = {p[383:0], q[383:0], q[431:384], p[431:384] | (OFFSET_8 + OFFSET_8)};
-        end
-    endfunction
-
-    function [1055:0] cmul_rows10;
-        input [19:0] first;
-        input [29:0] digits_first;
-        input [19:0] second;
-        input [29:0] digits_second;
-        input        negate_second;
-        reg   [527:0] p;
-        reg   [527:0] q;
-        begin
-            p = product10(first, digits_first, 1'b0);
-            q = product10(second, digits_second, negate_second);
-            cmul_rows10 = {p[479:0], q[479:0], q[527:480], p[527:480] | (OFFSET_10 + OFFSET_10)};
+            complex_rows8 = {p[383:0], q[383:0], q[431:384], p[431:384] | (OFFSET_8 + OFFSET_8)};
         end
     endfunction
 
     // z * rm with the rounding offset 2^(k-1) - [z < 0], k = 12 + shift
-    function [479:0] scale_rows;
+    function automatic [479:0] scale_rows;
         input [19:0] z;
         input [23:0] digits;
         input [2:0]  shift;
@@ -148,7 +149,7 @@ module crsic_subst_lane (
         end
     endfunction
 
-    function [95:0] csa;
+    function automatic [95:0] csa;
         input [47:0] x;
         input [47:0] y;
         input [47:0] z;
@@ -161,7 +162,7 @@ module crsic_subst_lane (
     // Wallace trees
     // -----------------------------------------------------------------------
 
-    function [95:0] tree10;
+    function automatic [95:0] tree10;
         input [479:0] rows;
         reg [47:0] s0, c0, s1, c1, s2, c2, s3, c3;
         reg [47:0] s4, c4, s5, c5, s6, c6, s7, c7;
@@ -182,7 +183,37 @@ module crsic_subst_lane (
         end
     endfunction
 
-    function [95:0] tree18;
+    function automatic [95:0] tree16;
+        input [767:0] rows;
+        reg [47:0] s0, c0, s1, c1, s2, c2, s3, c3;
+        reg [47:0] s4, c4, s5, c5, s6, c6, s7, c7;
+        reg [47:0] s8, c8, s9, c9, s10, c10, s11, c11;
+        reg [47:0] s12, c12, s13, c13;
+        begin
+            {c0, s0} = csa(rows[47:0], rows[95:48], rows[143:96]);
+            {c1, s1} = csa(rows[191:144], rows[239:192], rows[287:240]);
+            {c2, s2} = csa(rows[335:288], rows[383:336], rows[431:384]);
+            {c3, s3} = csa(rows[479:432], rows[527:480], rows[575:528]);
+            {c4, s4} = csa(rows[623:576], rows[671:624], rows[719:672]);
+
+            {c5, s5} = csa(s0, c0, s1);
+            {c6, s6} = csa(c1, s2, c2);
+            {c7, s7} = csa(s3, c3, s4);
+
+            {c8, s8} = csa(s5, c5, s6);
+            {c9, s9} = csa(c6, s7, c7);
+
+            {c10, s10} = csa(s8, c8, s9);
+            {c11, s11} = csa(c9, c4, rows[767:720]);
+
+            {c12, s12} = csa(s10, c10, s11);
+
+            {c13, s13} = csa(s12, c12, c11);
+            tree16 = {c13, s13};
+        end
+    endfunction
+
+    function automatic [95:0] tree18;
         input [863:0] rows;
         reg [47:0] s0, c0, s1, c1, s2, c2, s3, c3;
         reg [47:0] s4, c4, s5, c5, s6, c6, s7, c7;
@@ -214,61 +245,24 @@ module crsic_subst_lane (
         end
     endfunction
 
-    function [95:0] tree22;
-        input [1055:0] rows;
-        reg [47:0] s0, c0, s1, c1, s2, c2, s3, c3;
-        reg [47:0] s4, c4, s5, c5, s6, c6, s7, c7;
-        reg [47:0] s8, c8, s9, c9, s10, c10, s11, c11;
-        reg [47:0] s12, c12, s13, c13, s14, c14, s15, c15;
-        reg [47:0] s16, c16, s17, c17, s18, c18, s19, c19;
-        begin
-            {c0, s0} = csa(rows[47:0], rows[95:48], rows[143:96]);
-            {c1, s1} = csa(rows[191:144], rows[239:192], rows[287:240]);
-            {c2, s2} = csa(rows[335:288], rows[383:336], rows[431:384]);
-            {c3, s3} = csa(rows[479:432], rows[527:480], rows[575:528]);
-            {c4, s4} = csa(rows[623:576], rows[671:624], rows[719:672]);
-            {c5, s5} = csa(rows[767:720], rows[815:768], rows[863:816]);
-            {c6, s6} = csa(rows[911:864], rows[959:912], rows[1007:960]);
-
-            {c7, s7} = csa(s0, c0, s1);
-            {c8, s8} = csa(c1, s2, c2);
-            {c9, s9} = csa(s3, c3, s4);
-            {c10, s10} = csa(c4, s5, c5);
-            {c11, s11} = csa(s6, c6, rows[1055:1008]);
-
-            {c12, s12} = csa(s7, c7, s8);
-            {c13, s13} = csa(c8, s9, c9);
-            {c14, s14} = csa(s10, c10, s11);
-
-            {c15, s15} = csa(s12, c12, s13);
-            {c16, s16} = csa(c13, s14, c14);
-
-            {c17, s17} = csa(s15, c15, s16);
-
-            {c18, s18} = csa(s17, c17, c16);
-
-            {c19, s19} = csa(s18, c18, c11);
-            tree22 = {c19, s19};
-        end
-    endfunction
 
 
     // {floor(p / 4096), round-up bit} of rnd(p, 12)
-    function [32:0] round12;
+    function automatic [32:0] round12;
         input [43:0] p;
         begin
             round12 = {p[43:12], p[11] & (~p[43] | (|p[10:0]))};
         end
     endfunction
 
-    function [19:0] sat20;
+    function automatic [19:0] sat20;
         input [31:0] v;
         begin
             sat20 = (v[31:19] == {13{v[31]}}) ? v[19:0] : {v[31], {19{~v[31]}}};
         end
     endfunction
 
-    function [15:0] sat16;
+    function automatic [15:0] sat16;
         input [31:0] v;
         begin
             sat16 = (v[31:15] == {17{v[31]}}) ? v[15:0] : {v[31], {15{~v[31]}}};
@@ -276,7 +270,7 @@ module crsic_subst_lane (
     endfunction
 
     // sat(p >>> (12 + shift), 20) of a 36-bit product
-    function [19:0] scale_out;
+    function automatic [19:0] scale_out;
         input [35:0] p;
         input [2:0]  shift;
         reg   [35:0] q;
@@ -286,12 +280,50 @@ module crsic_subst_lane (
         end
     endfunction
 
-    // x - floor(p / 4096) - round-up bit, with x and the result 32 bits
-    function [31:0] minus_round;
-        input [31:0] x;
-        input [32:0] rounded;
+    // x - floor(p / 4096) - round-up bit in 24 bits, the carry-in riding in
+    // an extra low bit
+    function automatic [23:0] minus_round;
+        input [23:0] x;
+        input [24:0] rounded;
+        reg   [24:0] total;
         begin
-            minus_round = x + ~rounded[32:1] + {31'd0, ~rounded[0]};
+            total       = {x, 1'b1} + {~rounded[24:1], ~rounded[0]};
+            minus_round = total[24:1];
+        end
+    endfunction
+
+    // sat(x - rnd(p, 12), 20) for |x| < 2^21. When floor(p / 4096) is
+    // outside [-2^22, 2^22) the result saturates whatever x is, otherwise
+    // 24 bits hold the difference exactly.
+    function automatic [19:0] minus_round_sat20;
+        input [23:0] x;
+        input [32:0] rounded;
+        reg          beyond;
+        reg   [23:0] v;
+        begin
+            beyond = ~(&rounded[32:23] | ~|rounded[32:23]);
+            v     = minus_round(x, rounded[24:0]);
+            if (beyond) begin
+                minus_round_sat20 = {~rounded[32], {19{rounded[32]}}};
+            end else begin
+                minus_round_sat20 = sat20({{8{v[23]}}, v});
+            end
+        end
+    endfunction
+
+    function automatic [15:0] minus_round_sat16;
+        input [23:0] x;
+        input [32:0] rounded;
+        reg          beyond;
+        reg   [23:0] v;
+        begin
+            beyond = ~(&rounded[32:23] | ~|rounded[32:23]);
+            v     = minus_round(x, rounded[24:0]);
+            if (beyond) begin
+                minus_round_sat16 = {~rounded[32], {15{rounded[32]}}};
+            end else begin
+                minus_round_sat16 = sat16({{8{v[23]}}, v});
+            end
         end
     endfunction
 
@@ -320,26 +352,26 @@ module crsic_subst_lane (
     wire [19:0] b1_re = rhs[19:0];
     wire [19:0] b1_im = rhs[39:20];
 
-    reg  [75:0] p21_re_1;
-    reg  [75:0] p21_im_1;
-    reg  [75:0] p31_re_1;
-    reg  [75:0] p31_im_1;
+    reg  [71:0] p21_re_1;
+    reg  [71:0] p21_im_1;
+    reg  [71:0] p31_re_1;
+    reg  [71:0] p31_im_1;
     reg  [71:0] w1_re_1;
     reg  [71:0] w1_im_1;
     reg  [79:0] b23_1;
 
-    wire [95:0] p21_re_tree = tree18(cmul_rows8(b1_re, l21_digits_1[23:0], b1_im, l21_digits_1[47:24], 1'b1));
-    wire [95:0] p21_im_tree = tree18(cmul_rows8(b1_im, l21_digits_1[23:0], b1_re, l21_digits_1[47:24], 1'b0));
-    wire [95:0] p31_re_tree = tree18(cmul_rows8(b1_re, l31_digits_1[23:0], b1_im, l31_digits_1[47:24], 1'b1));
-    wire [95:0] p31_im_tree = tree18(cmul_rows8(b1_im, l31_digits_1[23:0], b1_re, l31_digits_1[47:24], 1'b0));
+    wire [95:0] p21_re_tree = tree16(complex_rows7(b1_re, l21_digits_1[20:0], b1_im, l21_digits_1[41:21], 1'b1));
+    wire [95:0] p21_im_tree = tree16(complex_rows7(b1_im, l21_digits_1[20:0], b1_re, l21_digits_1[41:21], 1'b0));
+    wire [95:0] p31_re_tree = tree16(complex_rows7(b1_re, l31_digits_1[20:0], b1_im, l31_digits_1[41:21], 1'b1));
+    wire [95:0] p31_im_tree = tree16(complex_rows7(b1_im, l31_digits_1[20:0], b1_re, l31_digits_1[41:21], 1'b0));
     wire [95:0] w1_re_tree  = tree10(scale_rows(b1_re, rm1_digits_1, shift1_1));
     wire [95:0] w1_im_tree  = tree10(scale_rows(b1_im, rm1_digits_1, shift1_1));
 
     always @(posedge stage_clk[1]) begin
-        p21_re_1 <= {p21_re_tree[85:48], p21_re_tree[37:0]};
-        p21_im_1 <= {p21_im_tree[85:48], p21_im_tree[37:0]};
-        p31_re_1 <= {p31_re_tree[85:48], p31_re_tree[37:0]};
-        p31_im_1 <= {p31_im_tree[85:48], p31_im_tree[37:0]};
+        p21_re_1 <= {p21_re_tree[83:48], p21_re_tree[35:0]};
+        p21_im_1 <= {p21_im_tree[83:48], p21_im_tree[35:0]};
+        p31_re_1 <= {p31_re_tree[83:48], p31_re_tree[35:0]};
+        p31_im_1 <= {p31_im_tree[83:48], p31_im_tree[35:0]};
         w1_re_1  <= {w1_re_tree[83:48], w1_re_tree[35:0]};
         w1_im_1  <= {w1_im_tree[83:48], w1_im_tree[35:0]};
         b23_1    <= rhs[119:40];
@@ -349,28 +381,28 @@ module crsic_subst_lane (
     // Stage 2: carry-propagate adds
     // -----------------------------------------------------------------------
 
-    reg  [26:0] p21_re_2;
-    reg  [26:0] p21_im_2;
-    reg  [26:0] p31_re_2;
-    reg  [26:0] p31_im_2;
+    reg  [24:0] p21_re_2;
+    reg  [24:0] p21_im_2;
+    reg  [24:0] p31_re_2;
+    reg  [24:0] p31_im_2;
     reg  [35:0] w1_re_2;
     reg  [35:0] w1_im_2;
     reg  [79:0] b23_2;
 
-    wire [37:0] p21_re_sum = p21_re_1[75:38] + p21_re_1[37:0];
-    wire [37:0] p21_im_sum = p21_im_1[75:38] + p21_im_1[37:0];
-    wire [37:0] p31_re_sum = p31_re_1[75:38] + p31_re_1[37:0];
-    wire [37:0] p31_im_sum = p31_im_1[75:38] + p31_im_1[37:0];
-    wire [32:0] p21_re_round = round12({{6{p21_re_sum[37]}}, p21_re_sum});
-    wire [32:0] p21_im_round = round12({{6{p21_im_sum[37]}}, p21_im_sum});
-    wire [32:0] p31_re_round = round12({{6{p31_re_sum[37]}}, p31_re_sum});
-    wire [32:0] p31_im_round = round12({{6{p31_im_sum[37]}}, p31_im_sum});
+    wire [35:0] p21_re_sum = p21_re_1[71:36] + p21_re_1[35:0];
+    wire [35:0] p21_im_sum = p21_im_1[71:36] + p21_im_1[35:0];
+    wire [35:0] p31_re_sum = p31_re_1[71:36] + p31_re_1[35:0];
+    wire [35:0] p31_im_sum = p31_im_1[71:36] + p31_im_1[35:0];
+    wire [32:0] p21_re_round = round12({{8{p21_re_sum[35]}}, p21_re_sum});
+    wire [32:0] p21_im_round = round12({{8{p21_im_sum[35]}}, p21_im_sum});
+    wire [32:0] p31_re_round = round12({{8{p31_re_sum[35]}}, p31_re_sum});
+    wire [32:0] p31_im_round = round12({{8{p31_im_sum[35]}}, p31_im_sum});
 
     always @(posedge stage_clk[2]) begin
-        p21_re_2 <= {p21_re_round[26:1], p21_re_round[0]};
-        p21_im_2 <= {p21_im_round[26:1], p21_im_round[0]};
-        p31_re_2 <= {p31_re_round[26:1], p31_re_round[0]};
-        p31_im_2 <= {p31_im_round[26:1], p31_im_round[0]};
+        p21_re_2 <= {p21_re_round[24:1], p21_re_round[0]};
+        p21_im_2 <= {p21_im_round[24:1], p21_im_round[0]};
+        p31_re_2 <= {p31_re_round[24:1], p31_re_round[0]};
+        p31_im_2 <= {p31_im_round[24:1], p31_im_round[0]};
         w1_re_2  <= w1_re_1[71:36] + w1_re_1[35:0];
         w1_im_2  <= w1_im_1[71:36] + w1_im_1[35:0];
         b23_2    <= b23_1;
@@ -382,25 +414,23 @@ module crsic_subst_lane (
 
     reg  [19:0] z2_re_3;
     reg  [19:0] z2_im_3;
-    reg  [26:0] z3_re_3;
-    reg  [26:0] z3_im_3;
+    reg  [22:0] z3_re_3;
+    reg  [22:0] z3_im_3;
     reg  [19:0] w1_re_3;
     reg  [19:0] w1_im_3;
 
-    wire [31:0] b2_re = {{12{b23_2[19]}}, b23_2[19:0]};
-    wire [31:0] b2_im = {{12{b23_2[39]}}, b23_2[39:20]};
-    wire [31:0] b3_re = {{12{b23_2[59]}}, b23_2[59:40]};
-    wire [31:0] b3_im = {{12{b23_2[79]}}, b23_2[79:60]};
-    wire [31:0] z2_re_full = minus_round(b2_re, {{6{p21_re_2[26]}}, p21_re_2});
-    wire [31:0] z2_im_full = minus_round(b2_im, {{6{p21_im_2[26]}}, p21_im_2});
-    wire [31:0] z3_re_part = minus_round(b3_re, {{6{p31_re_2[26]}}, p31_re_2});
-    wire [31:0] z3_im_part = minus_round(b3_im, {{6{p31_im_2[26]}}, p31_im_2});
+    wire [23:0] b2_re = {{4{b23_2[19]}}, b23_2[19:0]};
+    wire [23:0] b2_im = {{4{b23_2[39]}}, b23_2[39:20]};
+    wire [23:0] b3_re = {{4{b23_2[59]}}, b23_2[59:40]};
+    wire [23:0] b3_im = {{4{b23_2[79]}}, b23_2[79:60]};
+    wire [23:0] z3_re_part = minus_round(b3_re, p31_re_2);
+    wire [23:0] z3_im_part = minus_round(b3_im, p31_im_2);
 
     always @(posedge stage_clk[3]) begin
-        z2_re_3 <= sat20(z2_re_full);
-        z2_im_3 <= sat20(z2_im_full);
-        z3_re_3 <= z3_re_part[26:0];
-        z3_im_3 <= z3_im_part[26:0];
+        z2_re_3 <= minus_round_sat20(b2_re, {{8{p21_re_2[24]}}, p21_re_2});
+        z2_im_3 <= minus_round_sat20(b2_im, {{8{p21_im_2[24]}}, p21_im_2});
+        z3_re_3 <= z3_re_part[22:0];
+        z3_im_3 <= z3_im_part[22:0];
         w1_re_3 <= scale_out(w1_re_2, shift1_3);
         w1_im_3 <= scale_out(w1_im_2, shift1_3);
     end
@@ -409,21 +439,21 @@ module crsic_subst_lane (
     // Stage 4: l32 z2 and z2 rm2 in carry-save form
     // -----------------------------------------------------------------------
 
-    reg  [83:0] p32_re_4;
-    reg  [83:0] p32_im_4;
+    reg  [75:0] p32_re_4;
+    reg  [75:0] p32_im_4;
     reg  [71:0] w2_re_4;
     reg  [71:0] w2_im_4;
-    reg  [53:0] z3_4;
+    reg  [45:0] z3_4;
     reg  [39:0] w1_4;
 
-    wire [95:0] p32_re_tree = tree22(cmul_rows10(z2_re_3, l32_digits_4[29:0], z2_im_3, l32_digits_4[59:30], 1'b1));
-    wire [95:0] p32_im_tree = tree22(cmul_rows10(z2_im_3, l32_digits_4[29:0], z2_re_3, l32_digits_4[59:30], 1'b0));
+    wire [95:0] p32_re_tree = tree18(complex_rows8(z2_re_3, l32_digits_4[23:0], z2_im_3, l32_digits_4[47:24], 1'b1));
+    wire [95:0] p32_im_tree = tree18(complex_rows8(z2_im_3, l32_digits_4[23:0], z2_re_3, l32_digits_4[47:24], 1'b0));
     wire [95:0] w2_re_tree  = tree10(scale_rows(z2_re_3, rm2_digits_4, shift2_4));
     wire [95:0] w2_im_tree  = tree10(scale_rows(z2_im_3, rm2_digits_4, shift2_4));
 
     always @(posedge stage_clk[4]) begin
-        p32_re_4 <= {p32_re_tree[89:48], p32_re_tree[41:0]};
-        p32_im_4 <= {p32_im_tree[89:48], p32_im_tree[41:0]};
+        p32_re_4 <= {p32_re_tree[85:48], p32_re_tree[37:0]};
+        p32_im_4 <= {p32_im_tree[85:48], p32_im_tree[37:0]};
         w2_re_4  <= {w2_re_tree[83:48], w2_re_tree[35:0]};
         w2_im_4  <= {w2_im_tree[83:48], w2_im_tree[35:0]};
         z3_4     <= {z3_im_3, z3_re_3};
@@ -434,21 +464,21 @@ module crsic_subst_lane (
     // Stage 5: carry-propagate adds
     // -----------------------------------------------------------------------
 
-    reg  [30:0] p32_re_5;
-    reg  [30:0] p32_im_5;
+    reg  [26:0] p32_re_5;
+    reg  [26:0] p32_im_5;
     reg  [35:0] w2_re_5;
     reg  [35:0] w2_im_5;
-    reg  [53:0] z3_5;
+    reg  [45:0] z3_5;
     reg  [39:0] w1_5;
 
-    wire [41:0] p32_re_sum = p32_re_4[83:42] + p32_re_4[41:0];
-    wire [41:0] p32_im_sum = p32_im_4[83:42] + p32_im_4[41:0];
-    wire [32:0] p32_re_round = round12({{2{p32_re_sum[41]}}, p32_re_sum});
-    wire [32:0] p32_im_round = round12({{2{p32_im_sum[41]}}, p32_im_sum});
+    wire [37:0] p32_re_sum = p32_re_4[75:38] + p32_re_4[37:0];
+    wire [37:0] p32_im_sum = p32_im_4[75:38] + p32_im_4[37:0];
+    wire [32:0] p32_re_round = round12({{6{p32_re_sum[37]}}, p32_re_sum});
+    wire [32:0] p32_im_round = round12({{6{p32_im_sum[37]}}, p32_im_sum});
 
     always @(posedge stage_clk[5]) begin
-        p32_re_5 <= {p32_re_round[30:1], p32_re_round[0]};
-        p32_im_5 <= {p32_im_round[30:1], p32_im_round[0]};
+        p32_re_5 <= {p32_re_round[26:1], p32_re_round[0]};
+        p32_im_5 <= {p32_im_round[26:1], p32_im_round[0]};
         w2_re_5  <= w2_re_4[71:36] + w2_re_4[35:0];
         w2_im_5  <= w2_im_4[71:36] + w2_im_4[35:0];
         z3_5     <= z3_4;
@@ -464,12 +494,10 @@ module crsic_subst_lane (
     reg  [39:0] w2_6;
     reg  [39:0] w1_6;
 
-    wire [31:0] z3_re_full = minus_round({{5{z3_5[26]}}, z3_5[26:0]}, {{2{p32_re_5[30]}}, p32_re_5});
-    wire [31:0] z3_im_full = minus_round({{5{z3_5[53]}}, z3_5[53:27]}, {{2{p32_im_5[30]}}, p32_im_5});
 
     always @(posedge stage_clk[6]) begin
-        z3_re_6 <= sat20(z3_re_full);
-        z3_im_6 <= sat20(z3_im_full);
+        z3_re_6 <= minus_round_sat20({z3_5[22], z3_5[22:0]}, {{6{p32_re_5[26]}}, p32_re_5});
+        z3_im_6 <= minus_round_sat20({z3_5[45], z3_5[45:23]}, {{6{p32_im_5[26]}}, p32_im_5});
         w2_6    <= {scale_out(w2_im_5, shift2_6), scale_out(w2_re_5, shift2_6)};
         w1_6    <= w1_5;
     end
@@ -523,23 +551,23 @@ module crsic_subst_lane (
     // Stage 10: conj(l32) h3 and conj(l31) h3 in carry-save form
     // -----------------------------------------------------------------------
 
-    reg  [83:0] q32_re_10;
-    reg  [83:0] q32_im_10;
-    reg  [75:0] q31_re_10;
-    reg  [75:0] q31_im_10;
+    reg  [75:0] q32_re_10;
+    reg  [75:0] q32_im_10;
+    reg  [71:0] q31_re_10;
+    reg  [71:0] q31_im_10;
     reg  [79:0] w12_10;
     reg  [31:0] est3_10;
 
-    wire [95:0] q32_re_tree = tree22(cmul_rows10(h3_re_9, l32_digits_10[29:0], h3_im_9, l32_digits_10[59:30], 1'b0));
-    wire [95:0] q32_im_tree = tree22(cmul_rows10(h3_im_9, l32_digits_10[29:0], h3_re_9, l32_digits_10[59:30], 1'b1));
-    wire [95:0] q31_re_tree = tree18(cmul_rows8(h3_re_9, l31_digits_10[23:0], h3_im_9, l31_digits_10[47:24], 1'b0));
-    wire [95:0] q31_im_tree = tree18(cmul_rows8(h3_im_9, l31_digits_10[23:0], h3_re_9, l31_digits_10[47:24], 1'b1));
+    wire [95:0] q32_re_tree = tree18(complex_rows8(h3_re_9, l32_digits_10[23:0], h3_im_9, l32_digits_10[47:24], 1'b0));
+    wire [95:0] q32_im_tree = tree18(complex_rows8(h3_im_9, l32_digits_10[23:0], h3_re_9, l32_digits_10[47:24], 1'b1));
+    wire [95:0] q31_re_tree = tree16(complex_rows7(h3_re_9, l31_digits_10[20:0], h3_im_9, l31_digits_10[41:21], 1'b0));
+    wire [95:0] q31_im_tree = tree16(complex_rows7(h3_im_9, l31_digits_10[20:0], h3_re_9, l31_digits_10[41:21], 1'b1));
 
     always @(posedge stage_clk[10]) begin
-        q32_re_10 <= {q32_re_tree[89:48], q32_re_tree[41:0]};
-        q32_im_10 <= {q32_im_tree[89:48], q32_im_tree[41:0]};
-        q31_re_10 <= {q31_re_tree[85:48], q31_re_tree[37:0]};
-        q31_im_10 <= {q31_im_tree[85:48], q31_im_tree[37:0]};
+        q32_re_10 <= {q32_re_tree[85:48], q32_re_tree[37:0]};
+        q32_im_10 <= {q32_im_tree[85:48], q32_im_tree[37:0]};
+        q31_re_10 <= {q31_re_tree[83:48], q31_re_tree[35:0]};
+        q31_im_10 <= {q31_im_tree[83:48], q31_im_tree[35:0]};
         w12_10    <= w12_9;
         est3_10   <= {sat16({{12{h3_im_9[19]}}, h3_im_9}), sat16({{12{h3_re_9[19]}}, h3_re_9})};
     end
@@ -548,27 +576,27 @@ module crsic_subst_lane (
     // Stage 11: carry-propagate adds
     // -----------------------------------------------------------------------
 
-    reg  [30:0] q32_re_11;
-    reg  [30:0] q32_im_11;
-    reg  [26:0] q31_re_11;
-    reg  [26:0] q31_im_11;
+    reg  [26:0] q32_re_11;
+    reg  [26:0] q32_im_11;
+    reg  [24:0] q31_re_11;
+    reg  [24:0] q31_im_11;
     reg  [79:0] w12_11;
     reg  [31:0] est3_11;
 
-    wire [41:0] q32_re_sum = q32_re_10[83:42] + q32_re_10[41:0];
-    wire [41:0] q32_im_sum = q32_im_10[83:42] + q32_im_10[41:0];
-    wire [37:0] q31_re_sum = q31_re_10[75:38] + q31_re_10[37:0];
-    wire [37:0] q31_im_sum = q31_im_10[75:38] + q31_im_10[37:0];
-    wire [32:0] q32_re_round = round12({{2{q32_re_sum[41]}}, q32_re_sum});
-    wire [32:0] q32_im_round = round12({{2{q32_im_sum[41]}}, q32_im_sum});
-    wire [32:0] q31_re_round = round12({{6{q31_re_sum[37]}}, q31_re_sum});
-    wire [32:0] q31_im_round = round12({{6{q31_im_sum[37]}}, q31_im_sum});
+    wire [37:0] q32_re_sum = q32_re_10[75:38] + q32_re_10[37:0];
+    wire [37:0] q32_im_sum = q32_im_10[75:38] + q32_im_10[37:0];
+    wire [35:0] q31_re_sum = q31_re_10[71:36] + q31_re_10[35:0];
+    wire [35:0] q31_im_sum = q31_im_10[71:36] + q31_im_10[35:0];
+    wire [32:0] q32_re_round = round12({{6{q32_re_sum[37]}}, q32_re_sum});
+    wire [32:0] q32_im_round = round12({{6{q32_im_sum[37]}}, q32_im_sum});
+    wire [32:0] q31_re_round = round12({{8{q31_re_sum[35]}}, q31_re_sum});
+    wire [32:0] q31_im_round = round12({{8{q31_im_sum[35]}}, q31_im_sum});
 
     always @(posedge stage_clk[11]) begin
-        q32_re_11 <= {q32_re_round[30:1], q32_re_round[0]};
-        q32_im_11 <= {q32_im_round[30:1], q32_im_round[0]};
-        q31_re_11 <= {q31_re_round[26:1], q31_re_round[0]};
-        q31_im_11 <= {q31_im_round[26:1], q31_im_round[0]};
+        q32_re_11 <= {q32_re_round[26:1], q32_re_round[0]};
+        q32_im_11 <= {q32_im_round[26:1], q32_im_round[0]};
+        q31_re_11 <= {q31_re_round[24:1], q31_re_round[0]};
+        q31_im_11 <= {q31_im_round[24:1], q31_im_round[0]};
         w12_11    <= w12_10;
         est3_11   <= est3_10;
     end
@@ -579,22 +607,20 @@ module crsic_subst_lane (
 
     reg  [19:0] h2_re_12;
     reg  [19:0] h2_im_12;
-    reg  [53:0] h1_12;
+    reg  [45:0] h1_12;
     reg  [31:0] est3_12;
 
-    wire [31:0] w1_re = {{12{w12_11[19]}}, w12_11[19:0]};
-    wire [31:0] w1_im = {{12{w12_11[39]}}, w12_11[39:20]};
-    wire [31:0] w2_re = {{12{w12_11[59]}}, w12_11[59:40]};
-    wire [31:0] w2_im = {{12{w12_11[79]}}, w12_11[79:60]};
-    wire [31:0] h2_re_full = minus_round(w2_re, {{2{q32_re_11[30]}}, q32_re_11});
-    wire [31:0] h2_im_full = minus_round(w2_im, {{2{q32_im_11[30]}}, q32_im_11});
-    wire [31:0] h1_re_part = minus_round(w1_re, {{6{q31_re_11[26]}}, q31_re_11});
-    wire [31:0] h1_im_part = minus_round(w1_im, {{6{q31_im_11[26]}}, q31_im_11});
+    wire [23:0] w1_re = {{4{w12_11[19]}}, w12_11[19:0]};
+    wire [23:0] w1_im = {{4{w12_11[39]}}, w12_11[39:20]};
+    wire [23:0] w2_re = {{4{w12_11[59]}}, w12_11[59:40]};
+    wire [23:0] w2_im = {{4{w12_11[79]}}, w12_11[79:60]};
+    wire [23:0] h1_re_part = minus_round(w1_re, q31_re_11);
+    wire [23:0] h1_im_part = minus_round(w1_im, q31_im_11);
 
     always @(posedge stage_clk[12]) begin
-        h2_re_12 <= sat20(h2_re_full);
-        h2_im_12 <= sat20(h2_im_full);
-        h1_12    <= {h1_im_part[26:0], h1_re_part[26:0]};
+        h2_re_12 <= minus_round_sat20(w2_re, {{6{q32_re_11[26]}}, q32_re_11});
+        h2_im_12 <= minus_round_sat20(w2_im, {{6{q32_im_11[26]}}, q32_im_11});
+        h1_12    <= {h1_im_part[22:0], h1_re_part[22:0]};
         est3_12  <= est3_11;
     end
 
@@ -602,17 +628,17 @@ module crsic_subst_lane (
     // Stage 13: conj(l21) h2 in carry-save form
     // -----------------------------------------------------------------------
 
-    reg  [75:0] q21_re_13;
-    reg  [75:0] q21_im_13;
-    reg  [53:0] h1_13;
+    reg  [71:0] q21_re_13;
+    reg  [71:0] q21_im_13;
+    reg  [45:0] h1_13;
     reg  [63:0] est23_13;
 
-    wire [95:0] q21_re_tree = tree18(cmul_rows8(h2_re_12, l21_digits_13[23:0], h2_im_12, l21_digits_13[47:24], 1'b0));
-    wire [95:0] q21_im_tree = tree18(cmul_rows8(h2_im_12, l21_digits_13[23:0], h2_re_12, l21_digits_13[47:24], 1'b1));
+    wire [95:0] q21_re_tree = tree16(complex_rows7(h2_re_12, l21_digits_13[20:0], h2_im_12, l21_digits_13[41:21], 1'b0));
+    wire [95:0] q21_im_tree = tree16(complex_rows7(h2_im_12, l21_digits_13[20:0], h2_re_12, l21_digits_13[41:21], 1'b1));
 
     always @(posedge stage_clk[13]) begin
-        q21_re_13 <= {q21_re_tree[85:48], q21_re_tree[37:0]};
-        q21_im_13 <= {q21_im_tree[85:48], q21_im_tree[37:0]};
+        q21_re_13 <= {q21_re_tree[83:48], q21_re_tree[35:0]};
+        q21_im_13 <= {q21_im_tree[83:48], q21_im_tree[35:0]};
         h1_13     <= h1_12;
         est23_13  <= {est3_12, sat16({{12{h2_im_12[19]}}, h2_im_12}), sat16({{12{h2_re_12[19]}}, h2_re_12})};
     end
@@ -621,19 +647,19 @@ module crsic_subst_lane (
     // Stage 14: carry-propagate adds
     // -----------------------------------------------------------------------
 
-    reg  [26:0] q21_re_14;
-    reg  [26:0] q21_im_14;
-    reg  [53:0] h1_14;
+    reg  [24:0] q21_re_14;
+    reg  [24:0] q21_im_14;
+    reg  [45:0] h1_14;
     reg  [63:0] est23_14;
 
-    wire [37:0] q21_re_sum = q21_re_13[75:38] + q21_re_13[37:0];
-    wire [37:0] q21_im_sum = q21_im_13[75:38] + q21_im_13[37:0];
-    wire [32:0] q21_re_round = round12({{6{q21_re_sum[37]}}, q21_re_sum});
-    wire [32:0] q21_im_round = round12({{6{q21_im_sum[37]}}, q21_im_sum});
+    wire [35:0] q21_re_sum = q21_re_13[71:36] + q21_re_13[35:0];
+    wire [35:0] q21_im_sum = q21_im_13[71:36] + q21_im_13[35:0];
+    wire [32:0] q21_re_round = round12({{8{q21_re_sum[35]}}, q21_re_sum});
+    wire [32:0] q21_im_round = round12({{8{q21_im_sum[35]}}, q21_im_sum});
 
     always @(posedge stage_clk[14]) begin
-        q21_re_14 <= {q21_re_round[26:1], q21_re_round[0]};
-        q21_im_14 <= {q21_im_round[26:1], q21_im_round[0]};
+        q21_re_14 <= {q21_re_round[24:1], q21_re_round[0]};
+        q21_im_14 <= {q21_im_round[24:1], q21_im_round[0]};
         h1_14     <= h1_13;
         est23_14  <= est23_13;
     end
@@ -644,11 +670,11 @@ module crsic_subst_lane (
 
     reg  [95:0] est_15;
 
-    wire [31:0] h1_re_full = minus_round({{5{h1_14[26]}}, h1_14[26:0]}, {{6{q21_re_14[26]}}, q21_re_14});
-    wire [31:0] h1_im_full = minus_round({{5{h1_14[53]}}, h1_14[53:27]}, {{6{q21_im_14[26]}}, q21_im_14});
 
     always @(posedge stage_clk[15]) begin
-        est_15 <= {est23_14, sat16(h1_im_full), sat16(h1_re_full)};
+        est_15 <= {est23_14,
+                   minus_round_sat16({h1_14[45], h1_14[45:23]}, {{8{q21_im_14[24]}}, q21_im_14}),
+                   minus_round_sat16({h1_14[22], h1_14[22:0]}, {{8{q21_re_14[24]}}, q21_re_14})};
     end
 
     assign est = est_15;

@@ -28,9 +28,11 @@ module crsic_window (
     output wire          status_issued,
     output wire          pipeline_empty,
 
+    output wire          issue_pilot,
+    output wire          issue_port,
+    output wire [7:0]    issue_tone,
+
     output wire          prev_read,
-    output wire          prev_read_port,
-    output wire [7:0]    prev_read_address,
     input  wire [255:0]  tone_read_data,
     output wire          tone_post,
     output wire          tone_post_port,
@@ -93,14 +95,14 @@ module crsic_window (
     reg        close_pending_1;
     reg        status_pending;
 
-    wire [7:0] tone         = pilot_index[8:1];
-    wire       tone_first   = (tone == 8'd2);
-    wire       tone_end     = (tone == 8'd199);
-    wire [8:0] count_after  = pilot_count + {8'd0, take_pilot};
-    wire [7:0] tones_0      = count_after[8:1] + {7'd0, count_after[0]};
-    wire [7:0] tones_1      = count_after[8:1];
-    wire [7:0] held_0       = pilot_count[8:1] + {7'd0, pilot_count[0]};
-    wire [7:0] held_1       = pilot_count[8:1];
+    wire [7:0] tone        = pilot_index[8:1];
+    wire       tone_first  = (tone == 8'd2);
+    wire       tone_end    = (tone == 8'd199);
+    wire [8:0] count_after = pilot_count + {8'd0, take_pilot};
+    wire [7:0] tones_0     = count_after[8:1] + {7'd0, count_after[0]};
+    wire [7:0] tones_1     = count_after[8:1];
+    wire [7:0] held_0      = pilot_count[8:1] + {7'd0, pilot_count[0]};
+    wire [7:0] held_1      = pilot_count[8:1];
 
     wire issue_second = slot & second_pending;
     wire issue_close0 = slot & ~second_pending & close_pending_0;
@@ -206,8 +208,8 @@ module crsic_window (
     );
 
     always @(posedge clk_chosen) begin
-        chosen_status   <= issue_status;
-        chosen_error    <= issue_close0 | issue_close1;
+        chosen_status <= issue_status;
+        chosen_error  <= issue_close0 | issue_close1;
         chosen_port   <= pick_port;
         chosen_tone   <= pick_tone;
         chosen_offset <= pick_offset;
@@ -219,9 +221,10 @@ module crsic_window (
     reg [127:0] hold_tone;
     wire        clk_hold;
 
-    assign prev_read         = issue & ~issue_status & prev_use;
-    assign prev_read_port    = pick_port;
-    assign prev_read_address = pick_tone;
+    assign issue_pilot = issue & ~issue_status;
+    assign issue_port  = pick_port;
+    assign issue_tone  = pick_tone;
+    assign prev_read   = issue_pilot & prev_use;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -255,11 +258,11 @@ module crsic_window (
     // -----------------------------------------------------------------------
     // Port 1 lags port 0 by one tone after an odd number of pilot beats, so
     // the bit histories, which move with port 0, are read one place further.
-    wire       lag         = chosen_port & pilot_count[0];
-    wire [1:0] base        = {1'b0, lag} + 2'd2;
-    wire [1:0] index_tone  = base - chosen_offset;
-    wire       move        = advance & chosen_valid;
-    wire       move_pilot  = move & ~chosen_status;
+    wire       lag        = chosen_port & pilot_count[0];
+    wire [1:0] base       = {1'b0, lag} + 2'd2;
+    wire [1:0] index_tone = base - chosen_offset;
+    wire       move       = advance & chosen_valid;
+    wire       move_pilot = move & ~chosen_status;
     wire       clk_stage;
     wire       clk_tones;
 
