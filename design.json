@@ -55,7 +55,8 @@
       "+case=resets",
       "+case=malformed",
       "+case=edge",
-      "+case=gaps"
+      "+case=gaps",
+      "+case=history"
     ]
   },
   "spec": "doc/spec.rst",

@@ -443,7 +443,41 @@ use the extended cyclic prefix, the second of them with previous tones.
     return case
 
 
-BUILDERS = [workload, pace3, pace4, irregular, resets, malformed, edge, gaps]
+def history():
+    case = Case("history", 110, gap=0, description="""
+Stored state and previous tones over a long run of symbols with the same
+cells. Six consecutive symbols run with res_shift 3 and a floor of 0, the
+first three at low SNR and the rest clean, so the residual rises and then
+falls and the loading comes from the residual memory. Three more follow
+with res_shift 4 and the rest with res_shift 7. Headers then repeat the
+slot of the last symbol, or jump back in slot numbers, where only a true
+predecessor may supply the previous tones.
+""")
+    cells = [(SERVING, 0.0), (NEAR, -4.0), (FAR, -7.0)]
+    noisy = Air(1110, cells, snr_db=0.0)
+    clean = Air(1110, cells, snr_db=30.0)
+    ids = (SERVING, NEAR, FAR)
+    case.config(ids, 2, 2, 3, 0)
+    for ns, l, air in ((0, 0, noisy), (0, 4, noisy), (1, 0, noisy),
+                       (1, 4, clean), (2, 0, clean), (2, 4, clean)):
+        case.symbol(air, ns, l)
+    case.config(ids, 2, 2, 4, 0)
+    for ns, l, air in ((3, 0, noisy), (3, 4, clean), (4, 0, clean)):
+        case.symbol(air, ns, l)
+    case.config(ids, 2, 1, 7, 0)
+    for ns, l, air in ((5, 0, noisy), (5, 0, noisy), (5, 4, clean), (5, 4, clean), (6, 0, clean),
+                       (3, 4, noisy), (4, 0, clean), (19, 4, clean), (0, 0, clean)):
+        case.symbol(air, ns, l)
+    case.note("cells %d (serving), %d at -4 dB, %d at -7 dB; SNR 0 dB (noisy) or 30 dB (clean)"
+              % (SERVING, NEAR, FAR))
+    case.note("(0,0) to (2,4): res_shift 3, floor 0, the first three noisy")
+    case.note("(3,0) noisy, (3,4) and (4,0): res_shift 4")
+    case.note("res_shift 7 and est_shift 1: (5,0), (5,0), (5,4), (5,4), (6,0), (3,4), (4,0), (19,4), (0,0), "
+              "with previous tones at the first (5,4), at (6,0) and at the last (4,0) and (0,0)")
+    return case
+
+
+BUILDERS = [workload, pace3, pace4, irregular, resets, malformed, edge, gaps, history]
 
 
 def main(argv):

@@ -10,21 +10,22 @@ module crsic_tb;
     // -----------------------------------------------------------------------
     // Limits
     // -----------------------------------------------------------------------
-    localparam int MAX_RECORDS   = 65536;
-    localparam int RESET_CYCLES  = 4;
-    localparam int LATENCY_LIMIT = 64;
-    localparam int STALL_LIMIT   = 5000;
-    localparam int DRAIN_LIMIT   = 1000;
-    localparam int TAIL_CYCLES   = 128;
-    localparam int READY_SLACK   = 16;
-    localparam int SYMBOL_PILOTS = 400;
-    localparam int PRINT_LIMIT   = 30;
-    localparam int DETAIL_LIMIT  = 5;
-    localparam int ABORT_LIMIT   = 20;
+    localparam int  MAX_RECORDS    = 65536;
+    localparam int  RESET_CYCLES   = 4;
+    localparam int  LATENCY_LIMIT  = 64;
+    localparam real INTERVAL_LIMIT = 3.0;
+    localparam int  STALL_LIMIT    = 5000;
+    localparam int  DRAIN_LIMIT    = 1000;
+    localparam int  TAIL_CYCLES    = 128;
+    localparam int  READY_SLACK    = 16;
+    localparam int  SYMBOL_PILOTS  = 400;
+    localparam int  PRINT_LIMIT    = 30;
+    localparam int  DETAIL_LIMIT   = 5;
+    localparam int  ABORT_LIMIT    = 20;
 
-    localparam int READY_ALWAYS  = 0;
-    localparam int READY_RANDOM  = 1;
-    localparam int READY_DROP    = 2;
+    localparam int  READY_ALWAYS   = 0;
+    localparam int  READY_RANDOM   = 1;
+    localparam int  READY_DROP     = 2;
 
     // -----------------------------------------------------------------------
     // Ports of the design
@@ -83,6 +84,8 @@ module crsic_tb;
     int           exp_records  = 0;
     int           exp_beats    = 0;
     int           exp_bounds   = 0;
+    int           exp_pilots   = 0;
+    bit           full_rate    = 1'b0;
     int           cycle_budget = 0;
     bit           loaded       = 1'b0;
 
@@ -323,6 +326,20 @@ module crsic_tb;
         finished = 1'b1;
         if (reason != "")
             fail(reason);
+
+        // throughput at full rate
+        interval = 0.0;
+        if (pilot_beats > 1)
+            interval = real'(last_pilot_edge - first_pilot_edge) / real'(pilot_beats - 1);
+        if (full_rate && ready_mode == READY_ALWAYS && exp_pilots > 1) begin
+            if (pilot_beats < 2)
+                fail($sformatf("pilot interval not measured: %0d pilot beats left", pilot_beats));
+            else if (interval > INTERVAL_LIMIT)
+                fail($sformatf("pilot interval %0.2f cycles above %0.1f with gap 0 and out_ready high",
+                               interval, INTERVAL_LIMIT));
+            $display("summary: %0.2f cycles per pilot beat at full rate, limit %0.1f", interval, INTERVAL_LIMIT);
+        end
+
         $display("summary: case %s, ready %s, seed %0d, period %0.3f ns, %0d edges",
                  case_name, ready_name, seed, period_ns, cycle);
         $display("summary: ingress %0d of %0d beats, egress %0d beats (%0d pilots, %0d status), %0d of %0d expected",
@@ -335,7 +352,6 @@ module crsic_tb;
                  (latency_count > 0) ? real'(latency_sum) / real'(latency_count) : 0.0,
                  late_pilots, LATENCY_LIMIT);
         if (case_name == "workload" && ready_mode == READY_ALWAYS && pilot_beats > 1) begin
-            interval = real'(last_pilot_edge - first_pilot_edge) / real'(pilot_beats - 1);
             $display("FIGURE latency_cycles %0d", worst_latency);
             $display("FIGURE pilot_interval_cycles %0.2f", interval);
         end
@@ -446,6 +462,7 @@ module crsic_tb;
                     exp_beats++;
                     if (record[257:256] == 2'd0) begin
                         pilots++;
+                        exp_pilots++;
                         if (int'(record[287:272]) >= in_beats)
                             fail($sformatf("exp.hex record %0d: pilot ref %0d beyond the %0d ingress beats",
                                            exp_records, record[287:272], in_beats));
@@ -476,6 +493,9 @@ module crsic_tb;
             fail($sformatf("in.hex has %0d resets, exp.hex %0d reset boundaries", in_resets, exp_bounds));
             return;
         end
+
+        // source always valid: every record a beat with gap 0
+        full_rate = (gaps == 0 && in_resets == 0);
 
         cycle_budget = 4000 + RESET_CYCLES + gaps + 16 * (in_records + exp_records);
         $display("case %s: %0d ingress records (%0d beats, %0d resets), %0d expected beats, budget %0d edges",
