@@ -21,9 +21,11 @@ clock, clk, and one synchronous active-low reset, rst_n.
 2 Ports
 =======
 
-The ports are listed in the table below. Every in_* and out_* input is
-captured in a flip-flop with no logic in front, and every output comes
-straight from a flip-flop.
+The ports are listed in the table below. Every in_* input is captured in a
+flip-flop with no logic in front, and every output comes straight from a
+flip-flop. out_ready steers only the egress output register and its skid
+entries. The pipeline's advance is derived from registered state, never
+from a port.
 
 .. table:: Ports
 

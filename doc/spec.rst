@@ -55,12 +55,12 @@ RTL. The cell counts are estimates until the first synthesis.
    pilot generator   Gold sequences and QPSK pilots of three     parallel
                      cells, current and previous CRS symbol
    window            three-tone window per port, tone memory     1
-   solver            correlator, loading, pivot chain, delay     44
+   solver            correlator, loading, pivot chain, delay     40
                      line of the right-hand sides, LANES
                      substitution lanes
-   filter            RB average, recursion, residual, state      4
+   filter            RB average, recursion, residual, state      5
                      memory schedule
-   canceller         tone read-back, subtraction, scaling        3
+   canceller         tone read-back, subtraction, scaling        2
    egress            output register, two skid entries, status   2
    ================= =========================================== ===========
 
@@ -286,7 +286,7 @@ carry-save tree stage and an add stage. The solver's latency is 40 advances.
 
 Around the solver, the ingress takes 2 cycles, the window 1 (plus 1 to wait
 for phase 0, and 2 more for the second pilot of a double emission), the
-filter 4, the canceller 3 and the egress 2. The bench's workload run
+filter 5, the canceller 2 and the egress 2. The bench's workload run
 measures a worst latency of 55 cycles (``FIGURE latency_cycles``).
 
 The block takes a beat every 2 cycles, and the header of each symbol waits

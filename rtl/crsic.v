@@ -84,7 +84,7 @@ module crsic (
     wire          pipeline_empty;
     wire          buffers_empty;
     wire          generator_ready;
-    wire          status_issued;
+    wire          status_sent;
     wire [127:0]  head_data;
     wire          header_waiting;
     wire          take_pilot;
@@ -92,6 +92,7 @@ module crsic (
     wire          close_now;
     wire          config_now;
     wire          header_now;
+    wire          next_pilot;
     wire [8:0]    pilot_count;
     wire [26:0]   pending_ids;
     wire [2:0]    active;
@@ -118,7 +119,7 @@ module crsic (
         .window_light    (window_light),
         .drained         (pipeline_empty & buffers_empty),
         .generator_ready (generator_ready),
-        .status_issued   (status_issued),
+        .status_sent     (status_sent),
         .head_data       (head_data),
         .header_waiting  (header_waiting),
         .take_pilot      (take_pilot),
@@ -126,6 +127,7 @@ module crsic (
         .close_now       (close_now),
         .config_now      (config_now),
         .header_now      (header_now),
+        .next_pilot      (next_pilot),
         .pilot_count     (pilot_count),
         .pending_ids     (pending_ids),
         .active          (active),
@@ -162,9 +164,9 @@ module crsic (
     // -----------------------------------------------------------------------
     wire          queue_full;
     wire          token_done;
-    wire          issue_pilot;
-    wire          issue_port;
-    wire [7:0]    issue_tone;
+    wire          emit_pilot;
+    wire          emit_port;
+    wire [7:0]    emit_tone;
     wire          prev_read;
     wire          tone_post;
     wire          tone_post_port;
@@ -188,6 +190,7 @@ module crsic (
         .pilot_index       (pilot_index),
         .close_now         (close_now),
         .config_now        (config_now),
+        .next_pilot        (next_pilot),
         .pilot_count       (pilot_count),
         .prev_use          (prev_use),
         .active            (active),
@@ -197,11 +200,11 @@ module crsic (
         .token_done        (token_done),
         .window_idle       (window_idle),
         .window_light      (window_light),
-        .status_issued     (status_issued),
+        .status_sent       (status_sent),
         .pipeline_empty    (pipeline_empty),
-        .issue_pilot       (issue_pilot),
-        .issue_port        (issue_port),
-        .issue_tone        (issue_tone),
+        .emit_pilot        (emit_pilot),
+        .emit_port         (emit_port),
+        .emit_tone         (emit_tone),
         .prev_read         (prev_read),
         .tone_read_data    (tone_read_data),
         .tone_post         (tone_post),
@@ -231,9 +234,9 @@ module crsic (
         .reset_n           (filter_reset_n),
         .scan_en           (scan_en),
         .advance           (advance),
-        .issue_pilot       (issue_pilot),
-        .issue_port        (issue_port),
-        .issue_tone        (issue_tone),
+        .emit_pilot        (emit_pilot),
+        .emit_port         (emit_port),
+        .emit_tone         (emit_tone),
         .token_valid       (token_valid),
         .token_info        (token_info),
         .symbol_valid      (symbol_valid),
@@ -273,8 +276,8 @@ module crsic (
     wire [2:0]    res_post;
     wire [7:0]    res_post_address;
     wire [191:0]  res_post_data;
-    wire          valid_3;
-    wire [15:0]   info_3;
+    wire          valid_2;
+    wire [15:0]   info_2;
     wire          valid_5;
     wire [15:0]   info_5;
     wire [383:0]  filtered;
@@ -308,8 +311,8 @@ module crsic (
         .res_post         (res_post),
         .res_post_address (res_post_address),
         .res_post_data    (res_post_data),
-        .valid_3          (valid_3),
-        .info_3           (info_3),
+        .valid_2          (valid_2),
+        .info_2           (info_2),
         .valid_5          (valid_5),
         .info_5           (info_5),
         .filtered         (filtered)
@@ -321,8 +324,8 @@ module crsic (
         .scan_en             (scan_en),
         .advance             (advance),
         .active              (active),
-        .valid_3             (valid_3),
-        .info_3              (info_3),
+        .valid_2             (valid_2),
+        .info_2              (info_2),
         .valid_5             (valid_5),
         .info_5              (info_5),
         .filtered            (filtered),
@@ -339,23 +342,23 @@ module crsic (
     // Egress
     // -----------------------------------------------------------------------
     crsic_egress u_egress (
-        .clk           (clk),
-        .reset_n       (egress_reset_n),
-        .stop_n        (stop_n),
-        .scan_en       (scan_en),
-        .advance       (advance),
-        .valid_7       (valid_7),
-        .info_7        (info_7),
-        .result_7      (result_7),
-        .status_issued (status_issued),
-        .status_word   (status_word),
-        .queue_full    (queue_full),
-        .skid_busy     (skid_busy),
-        .token_done    (token_done),
-        .out_valid     (out_valid),
-        .out_ready     (out_ready),
-        .out_data      (out_data),
-        .out_tag       (out_tag)
+        .clk         (clk),
+        .reset_n     (egress_reset_n),
+        .stop_n      (stop_n),
+        .scan_en     (scan_en),
+        .advance     (advance),
+        .valid_7     (valid_7),
+        .info_7      (info_7),
+        .result_7    (result_7),
+        .status_sent (status_sent),
+        .status_word (status_word),
+        .queue_full  (queue_full),
+        .skid_busy   (skid_busy),
+        .token_done  (token_done),
+        .out_valid   (out_valid),
+        .out_ready   (out_ready),
+        .out_data    (out_data),
+        .out_tag     (out_tag)
     );
 
     assign scan_out = 16'd0;
@@ -368,8 +371,8 @@ module crsic (
         .reset_n             (filter_reset_n),
         .scan_en             (scan_en),
         .prev_read           (prev_read),
-        .prev_read_port      (issue_port),
-        .prev_read_address   (issue_tone),
+        .prev_read_port      (emit_port),
+        .prev_read_address   (emit_tone),
         .cancel_read         (cancel_read),
         .cancel_read_port    (cancel_read_port),
         .cancel_read_address (cancel_read_address),

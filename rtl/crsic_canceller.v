@@ -10,8 +10,8 @@ module crsic_canceller (
     input  wire          advance,
 
     input  wire [2:0]    active,
-    input  wire          valid_3,
-    input  wire [15:0]   info_3,
+    input  wire          valid_2,
+    input  wire [15:0]   info_2,
     input  wire          valid_5,
     input  wire [15:0]   info_5,
     input  wire [383:0]  filtered,
@@ -29,14 +29,31 @@ module crsic_canceller (
     // -----------------------------------------------------------------------
     // Tone read-back
     // -----------------------------------------------------------------------
+    // The read request of stage 3 has registers of its own, apart from the
+    // widely loaded stage 3 fields of the filter.
+    reg         request_valid;
+    reg         request_port;
+    reg  [7:0]  request_tone;
     reg         read_pending;
     reg         read_port;
     reg [127:0] tone;
     wire        clk_tone;
 
-    assign cancel_read         = advance & valid_3 & ~info_3[0];
-    assign cancel_read_port    = info_3[1];
-    assign cancel_read_address = info_3[9:2];
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            request_valid <= 1'b0;
+            request_port  <= 1'b0;
+            request_tone  <= 8'd0;
+        end else if (advance) begin
+            request_valid <= valid_2 & ~info_2[0];
+            request_port  <= info_2[1];
+            request_tone  <= info_2[9:2];
+        end
+    end
+
+    assign cancel_read         = advance & request_valid;
+    assign cancel_read_port    = request_port;
+    assign cancel_read_address = request_tone;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -45,7 +62,7 @@ module crsic_canceller (
         end else begin
             read_pending <= cancel_read;
             if (cancel_read) begin
-                read_port <= info_3[1];
+                read_port <= request_port;
             end
         end
     end

@@ -14,7 +14,7 @@ module crsic_egress (
     input  wire [15:0]   info_7,
     input  wire [255:0]  result_7,
 
-    input  wire          status_issued,
+    input  wire          status_sent,
     input  wire [68:0]   status_word,
     output wire          queue_full,
 
@@ -46,7 +46,7 @@ module crsic_egress (
 
             crsic_clock_gate u_gate_entry (
                 .clk         (clk),
-                .enable      (status_issued & (queue_write == q)),
+                .enable      (status_sent & (queue_write == q)),
                 .test_enable (scan_en),
                 .gated_clk   (clk_entry)
             );
@@ -65,8 +65,8 @@ module crsic_egress (
             queue_write <= 2'd0;
             queue_read  <= 2'd0;
         end else begin
-            queue_count <= queue_count + {2'd0, status_issued} - {2'd0, status_in};
-            queue_write <= queue_write + {1'b0, status_issued};
+            queue_count <= queue_count + {2'd0, status_sent} - {2'd0, status_in};
+            queue_write <= queue_write + {1'b0, status_sent};
             queue_read  <= queue_read + {1'b0, status_in};
         end
     end
@@ -174,7 +174,7 @@ module crsic_egress (
     always @(posedge clk) begin
         if (reset_n) begin
             assert (!(skid_push & (skid_count == 2'd2) & ~skid_pop));
-            assert (!(status_issued & queue_full & ~status_in));
+            assert (!(status_sent & queue_full & ~status_in));
             assert (!(status_in & (queue_count == 3'd0)));
         end
     end

@@ -30,8 +30,8 @@ module crsic_filter (
     output wire [7:0]    res_post_address,
     output wire [191:0]  res_post_data,
 
-    output reg           valid_3,
-    output reg  [15:0]   info_3,
+    output reg           valid_2,
+    output reg  [15:0]   info_2,
     output reg           valid_5,
     output reg  [15:0]   info_5,
     output reg  [383:0]  filtered
@@ -70,10 +70,10 @@ module crsic_filter (
     genvar i;
 
     reg        valid_1;
-    reg        valid_2;
+    reg        valid_3;
     reg        valid_4;
     reg [15:0] info_1;
-    reg [15:0] info_2;
+    reg [15:0] info_3;
     reg [15:0] info_4;
     reg [2:0]  read_pending;
 
@@ -181,30 +181,67 @@ module crsic_filter (
         average_2 <= average_1;
     end
 
-    // read data hold, one per cell
-    wire [383:0] fresh_est;
+    // Read data holds. The estimate lands in a hold per port, which the
+    // second pilot of the RB uses as well. The residual, used again much
+    // later by the second pilot, moves to a hold per port at stage 3.
+    reg          read_port;
+    wire [383:0] est_port_0;
+    wire [383:0] est_port_1;
     wire [191:0] fresh_res;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            read_port <= 1'b0;
+        end else if (read) begin
+            read_port <= info_1[1];
+        end
+    end
 
     generate
         for (c = 0; c < 3; c = c + 1) begin : g_hold
-            wire        clk_hold;
-            reg [127:0] est_hold;
+            wire        clk_est_0;
+            wire        clk_est_1;
+            wire        clk_res;
+            reg [127:0] est_0;
+            reg [127:0] est_1;
             reg [63:0]  res_hold;
 
-            crsic_clock_gate u_gate_hold (
+            crsic_clock_gate u_gate_est_0 (
+                .clk         (clk),
+                .enable      (read_pending[c] & ~read_port),
+                .test_enable (scan_en),
+                .gated_clk   (clk_est_0)
+            );
+
+            crsic_clock_gate u_gate_est_1 (
+                .clk         (clk),
+                .enable      (read_pending[c] & read_port),
+                .test_enable (scan_en),
+                .gated_clk   (clk_est_1)
+            );
+
+            crsic_clock_gate u_gate_res (
                 .clk         (clk),
                 .enable      (read_pending[c]),
                 .test_enable (scan_en),
-                .gated_clk   (clk_hold)
+                .gated_clk   (clk_res)
             );
 
-            always @(posedge clk_hold) begin
-                est_hold <= est_read_data[128*c +: 128];
+            always @(posedge clk_est_0) begin
+                est_0 <= est_read_data[128*c +: 128];
+            end
+
+            always @(posedge clk_est_1) begin
+                est_1 <= est_read_data[128*c +: 128];
+            end
+
+            always @(posedge clk_res) begin
                 res_hold <= res_read_data[64*c +: 64];
             end
 
-            assign fresh_est[128*c +: 128] = est_hold;
-            assign fresh_res[64*c +: 64]   = res_hold;
+            assign est_port_0[128*c +: 128] = est_0;
+            assign est_port_1[128*c +: 128] = est_1;
+            assign fresh_res[64*c +: 64]    = res_hold;
         end
     endgenerate
 
@@ -212,8 +249,6 @@ module crsic_filter (
     // Stage 3: distance to the stored estimate
     // -----------------------------------------------------------------------
     reg  [383:0] average_3;
-    reg  [383:0] old_est_0;
-    reg  [383:0] old_est_1;
     reg  [191:0] old_res_0;
     reg  [191:0] old_res_1;
     wire         clk_stage_3;
@@ -222,7 +257,7 @@ module crsic_filter (
     wire         pilot_3 = valid_3 & ~info_3[0];
     wire         first_3 = ~info_3[2];
     wire         keep_3  = advance & pilot_3 & first_3 & ~info_3[10];
-    wire [383:0] est_old = first_3 ? fresh_est : (info_3[1] ? old_est_1 : old_est_0);
+    wire [383:0] est_old = info_3[1] ? est_port_1 : est_port_0;
 
     crsic_clock_gate u_gate_stage_3 (
         .clk         (clk),
@@ -236,8 +271,8 @@ module crsic_filter (
         average_3 <= average_2;
     end
 
-    // The second pilot of an RB works from the first pilot's read. A pilot
-    // emitted at an error close is its port's last, so it keeps nothing.
+    // A pilot emitted at an error close is its port's last, so it keeps
+    // nothing.
     crsic_clock_gate u_gate_old_0 (
         .clk         (clk),
         .enable      (keep_3 & ~info_3[1]),
@@ -253,12 +288,10 @@ module crsic_filter (
     );
 
     always @(posedge clk_old_0) begin
-        old_est_0 <= fresh_est;
         old_res_0 <= fresh_res;
     end
 
     always @(posedge clk_old_1) begin
-        old_est_1 <= fresh_est;
         old_res_1 <= fresh_res;
     end
 
@@ -421,8 +454,11 @@ module crsic_filter (
             // x^2 as the sum of x[i] (1 + 4 (x >> (i + 1))) 2^(2i), with the
             // rounding constant of rnd(., 14) as one more row
             for (i = 0; i < 15; i = i + 1) begin : g_row
-                assign rows[64*i +: 32]    = real_part[i] ? ((({17'd0, real_part[14:0]} >> (i + 1)) << (2*i + 2)) | (32'd1 << (2*i))) : 32'd0;
-                assign rows[64*i+32 +: 32] = imag_part[i] ? ((({17'd0, imag_part[14:0]} >> (i + 1)) << (2*i + 2)) | (32'd1 << (2*i))) : 32'd0;
+                wire [31:0] real_row = ((({17'd0, real_part[14:0]} >> (i + 1)) << (2*i + 2)) | (32'd1 << (2*i)));
+                wire [31:0] imag_row = ((({17'd0, imag_part[14:0]} >> (i + 1)) << (2*i + 2)) | (32'd1 << (2*i)));
+
+                assign rows[64*i +: 32]    = real_part[i] ? real_row : 32'd0;
+                assign rows[64*i+32 +: 32] = imag_part[i] ? imag_row : 32'd0;
             end
 
             assign rows[960 +: 32] = 32'd8192;

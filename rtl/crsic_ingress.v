@@ -21,7 +21,7 @@ module crsic_ingress (
     input  wire          window_light,
     input  wire          drained,
     input  wire          generator_ready,
-    input  wire          status_issued,
+    input  wire          status_sent,
 
     output wire [127:0]  head_data,
     output wire          header_waiting,
@@ -30,6 +30,7 @@ module crsic_ingress (
     output wire          close_now,
     output wire          config_now,
     output wire          header_now,
+    output wire          next_pilot,
     output reg  [8:0]    pilot_count,
 
     output reg  [26:0]   pending_ids,
@@ -171,6 +172,9 @@ module crsic_ingress (
     wire       grant_one   = (committed == 2'd1) & window_idle & next_simple;
     wire       grant       = started & ~in_ready & aligned & (grant_empty | grant_one);
 
+    // a pilot beat for the next slot, including one landing in the skid now
+    assign next_pilot = (~next_beat | arrived) & (next_tag[1:0] == 2'd0) & open;
+
     always @(posedge clk) begin
         if (!reset_n) begin
             started <= 1'b0;
@@ -305,7 +309,7 @@ module crsic_ingress (
     always @(posedge clk) begin
         if (!reset_n) begin
             dropped <= 16'd0;
-        end else if (status_issued) begin
+        end else if (status_sent) begin
             dropped <= 16'd0;
         end else if (drop & (dropped != 16'hffff)) begin
             dropped <= dropped + 16'd1;
@@ -326,7 +330,7 @@ module crsic_ingress (
     always @(posedge clk) begin
         if (reset_n) begin
             assert (!(arrived & (skid_count == 2'd2) & ~pop));
-            assert (!(status_issued & drop));
+            assert (!(status_sent & drop));
         end
     end
 

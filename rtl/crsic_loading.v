@@ -9,9 +9,9 @@ module crsic_loading (
     input  wire          scan_en,
     input  wire          advance,
 
-    input  wire          issue_pilot,
-    input  wire          issue_port,
-    input  wire [7:0]    issue_tone,
+    input  wire          emit_pilot,
+    input  wire          emit_port,
+    input  wire [7:0]    emit_tone,
     input  wire          token_valid,
     input  wire [15:0]   token_info,
     input  wire [2:0]    symbol_valid,
@@ -25,14 +25,14 @@ module crsic_loading (
 );
 
     // -----------------------------------------------------------------------
-    // Read in the window's issue slot
+    // Read in the slot that emits the token
     // -----------------------------------------------------------------------
     // The read comes two stages ahead of the solver input, in a phase 0
     // cycle as well, so that the loading reaches the solver from a register.
     reg [2:0] read_pending;
 
-    assign load_read         = {3{issue_pilot & ~issue_tone[0]}} & symbol_valid;
-    assign load_read_address = {issue_tone[7:1], issue_port};
+    assign load_read         = {3{emit_pilot & ~emit_tone[0]}} & symbol_valid;
+    assign load_read_address = {emit_tone[7:1], emit_port};
 
     always @(posedge clk) begin
         if (!reset_n) begin

@@ -92,9 +92,11 @@ module crsic_memory_control (
             assign tone_address[8*i +: 8]        = read ? read_address : write_address;
             assign tone_write_data[128*i +: 128] = write_data;
 
+            // one access a cycle
             always @(posedge clk) begin
                 if (reset_n) begin
                     assert (!(prev & cancel));
+                    assert (!(read & write));
                 end
             end
         end
@@ -129,6 +131,13 @@ module crsic_memory_control (
             assign est_write[i]                 = write;
             assign est_address[8*i +: 8]        = est_read[i] ? est_read_address : write_address;
             assign est_write_data[128*i +: 128] = write_data;
+
+            // one access a cycle
+            always @(posedge clk) begin
+                if (reset_n) begin
+                    assert (!(est_read[i] & write));
+                end
+            end
         end
     endgenerate
 
@@ -166,9 +175,11 @@ module crsic_memory_control (
             assign res_address[8*i +: 8]      = read ? read_address : write_address;
             assign res_write_data[64*i +: 64] = write_data[63:0];
 
+            // one access a cycle
             always @(posedge clk) begin
                 if (reset_n) begin
                     assert (!(load & filter));
+                    assert (!(read & write));
                 end
             end
         end

@@ -15,6 +15,7 @@ module crsic_window (
     input  wire [8:0]    pilot_index,
     input  wire          close_now,
     input  wire          config_now,
+    input  wire          next_pilot,
     input  wire [8:0]    pilot_count,
     input  wire          prev_use,
     input  wire [2:0]    active,
@@ -25,12 +26,12 @@ module crsic_window (
 
     output wire          window_idle,
     output wire          window_light,
-    output wire          status_issued,
+    output wire          status_sent,
     output wire          pipeline_empty,
 
-    output wire          issue_pilot,
-    output wire          issue_port,
-    output wire [7:0]    issue_tone,
+    output wire          emit_pilot,
+    output wire          emit_port,
+    output wire [7:0]    emit_tone,
 
     output wire          prev_read,
     input  wire [255:0]  tone_read_data,
@@ -104,16 +105,17 @@ module crsic_window (
     wire [7:0] held_0      = pilot_count[8:1] + {7'd0, pilot_count[0]};
     wire [7:0] held_1      = pilot_count[8:1];
 
-    wire issue_second = slot & second_pending;
-    wire issue_close0 = slot & ~second_pending & close_pending_0;
-    wire issue_close1 = slot & ~second_pending & ~close_pending_0 & close_pending_1;
-    wire issue_status = slot & ~second_pending & ~close_pending_0 & ~close_pending_1 & status_pending & ~queue_full;
-    wire issue_normal = take_pilot & (tone >= 8'd2);
-    wire issue        = issue_second | issue_close0 | issue_close1 | issue_status | issue_normal;
+    wire emit_second = slot & second_pending;
+    wire emit_close0 = slot & ~second_pending & close_pending_0;
+    wire emit_close1 = slot & ~second_pending & ~close_pending_0 & close_pending_1;
+    wire emit_status = slot & ~second_pending & ~close_pending_0 & ~close_pending_1 & status_pending & ~queue_full;
+    wire emit_normal = take_pilot & (tone >= 8'd2);
+    wire emit        = emit_second | emit_close0 | emit_close1 | emit_status | emit_normal;
 
-    assign window_idle   = ~(second_pending | close_pending_0 | close_pending_1 | status_pending);
-    assign window_light  = ({2'd0, second_pending} + {2'd0, close_pending_0} + {2'd0, close_pending_1} + {2'd0, status_pending}) <= 3'd1;
-    assign status_issued = issue_status;
+    assign window_idle  = ~(second_pending | close_pending_0 | close_pending_1 | status_pending);
+    assign window_light = ({2'd0, second_pending} + {2'd0, close_pending_0}
+                         + {2'd0, close_pending_1} + {2'd0, status_pending}) <= 3'd1;
+    assign status_sent  = emit_status;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -124,27 +126,27 @@ module crsic_window (
             close_pending_1 <= 1'b0;
             status_pending  <= 1'b0;
         end else begin
-            if (issue_second) begin
+            if (emit_second) begin
                 second_pending <= 1'b0;
-            end else if (issue_normal & (tone_first | tone_end)) begin
+            end else if (emit_normal & (tone_first | tone_end)) begin
                 second_pending <= 1'b1;
                 second_port    <= pilot_index[0];
                 second_end     <= tone_end;
             end
 
-            if (issue_close0) begin
+            if (emit_close0) begin
                 close_pending_0 <= 1'b0;
             end else if (close_now) begin
                 close_pending_0 <= (tones_0 >= 8'd3) & (tones_0 <= 8'd199);
             end
 
-            if (issue_close1) begin
+            if (emit_close1) begin
                 close_pending_1 <= 1'b0;
             end else if (close_now) begin
                 close_pending_1 <= (tones_1 >= 8'd3) & (tones_1 <= 8'd199);
             end
 
-            if (issue_status) begin
+            if (emit_status) begin
                 status_pending <= 1'b0;
             end else if (close_now | config_now) begin
                 status_pending <= 1'b1;
@@ -152,21 +154,21 @@ module crsic_window (
         end
     end
 
-    // token picked in this slot
+    // token of the slot
     reg        pick_port;
     reg  [7:0] pick_tone;
     reg  [1:0] pick_offset;
 
     always @(*) begin
-        if (issue_second) begin
+        if (second_pending) begin
             pick_port   = second_port;
             pick_tone   = second_end ? 8'd199 : 8'd1;
             pick_offset = second_end ? 2'd2 : 2'd1;
-        end else if (issue_close0) begin
+        end else if (close_pending_0) begin
             pick_port   = 1'b0;
             pick_tone   = held_0 - 8'd1;
             pick_offset = 2'd2;
-        end else if (issue_close1) begin
+        end else if (close_pending_1) begin
             pick_port   = 1'b1;
             pick_tone   = held_1 - 8'd1;
             pick_offset = 2'd2;
@@ -180,6 +182,25 @@ module crsic_window (
             pick_offset = 2'd1;
         end
     end
+
+    // Whether the next slot emits a pilot is known a cycle ahead, so that
+    // the memory reads of the slot start from a register.
+    reg  pilot_ahead;
+    wire pilot_next = second_pending | close_pending_0 | close_pending_1
+                    | (~status_pending & next_pilot & (tone >= 8'd2));
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            pilot_ahead <= 1'b0;
+        end else begin
+            pilot_ahead <= pilot_next;
+        end
+    end
+
+    assign emit_pilot = slot & pilot_ahead;
+    assign emit_port  = pick_port;
+    assign emit_tone  = pick_tone;
+    assign prev_read  = emit_pilot & prev_use;
 
     // -----------------------------------------------------------------------
     // Window output register
@@ -196,20 +217,20 @@ module crsic_window (
         if (!reset_n) begin
             chosen_valid <= 1'b0;
         end else begin
-            chosen_valid <= issue | (chosen_valid & ~advance);
+            chosen_valid <= emit | (chosen_valid & ~advance);
         end
     end
 
     crsic_clock_gate u_gate_chosen (
         .clk         (clk),
-        .enable      (issue),
+        .enable      (emit),
         .test_enable (scan_en),
         .gated_clk   (clk_chosen)
     );
 
     always @(posedge clk_chosen) begin
-        chosen_status <= issue_status;
-        chosen_error  <= issue_close0 | issue_close1;
+        chosen_status <= emit_status;
+        chosen_error  <= emit_close0 | emit_close1;
         chosen_port   <= pick_port;
         chosen_tone   <= pick_tone;
         chosen_offset <= pick_offset;
@@ -220,11 +241,6 @@ module crsic_window (
     reg         hold_port;
     reg [127:0] hold_tone;
     wire        clk_hold;
-
-    assign issue_pilot = issue & ~issue_status;
-    assign issue_port  = pick_port;
-    assign issue_tone  = pick_tone;
-    assign prev_read   = issue_pilot & prev_use;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -357,7 +373,7 @@ module crsic_window (
         if (!reset_n) begin
             in_flight <= 6'd0;
         end else begin
-            in_flight <= in_flight + {5'd0, issue} - {5'd0, token_done};
+            in_flight <= in_flight + {5'd0, emit} - {5'd0, token_done};
         end
     end
 
@@ -368,10 +384,11 @@ module crsic_window (
     // -----------------------------------------------------------------------
     always @(posedge clk) begin
         if (reset_n) begin
-            assert (!(issue_normal & ~window_idle));
-            assert (!(issue & chosen_valid));
-            assert (!((in_flight == 6'd63) & issue & ~token_done));
-            assert (!((in_flight == 6'd0) & token_done & ~issue));
+            assert (!(emit_normal & ~window_idle));
+            assert (emit_pilot == (emit & ~emit_status));
+            assert (!(emit & chosen_valid));
+            assert (!((in_flight == 6'd63) & emit & ~token_done));
+            assert (!((in_flight == 6'd0) & token_done & ~emit));
         end
     end
 
