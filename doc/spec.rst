@@ -327,8 +327,9 @@ tokens in stages of both parities at once. The schedule below follows.
                                                    any cycle without a read
    tone memory p     own tone for the canceller    canceller stage, phase 1
                      (read)
-   residual memory c loading of the first pilot    token presented to the
-                     of an RB (read)               solver, phase 0
+   residual memory c loading of the first pilot    window emits the token,
+                     of an RB (read)               phase 0, two cycles before
+                                                   the solver takes it
    estimate and      first pilot of an RB (read)   filter stage, phase 1
    residual c
    estimate and      second pilot of an RB (write) posted, two-entry buffer,
