@@ -1,0 +1,109 @@
+# ===========================================================================
+# config.mk
+# ORFS settings of the crsic block
+# ===========================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HOOK_DIR    := $(PROJECT_DIR)/flow
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = crsic
+export DESIGN_NICKNAME  = crsic
+
+RTL_DIR                ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES    = $(sort $(wildcard $(RTL_DIR)/*.v))
+export SDC_FILE         = $(HOOK_DIR)/crsic.sdc
+
+# ORFS drops SDC_FILE after synthesis; the tree step reads it again here.
+export FUNCTIONAL_SDC   = $(SDC_FILE)
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+# LVT is named first, so flops, clock buffers, tie, tap and fill cells are
+# LVT: faster than RVT, far less leakage than SLVT. Repair may still pick
+# SLVT on critical paths.
+export ASAP7_USE_VT     = LVT RVT SLVT
+
+MACRO_NAMES             = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+# The SRAMs have one typical view, which serves both corners. The cell
+# libraries come first so that the SDC is read in ps and fF.
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+# Yosys's own reader (read_verilog -sv) turns the RTL's immediate assertions
+# into formal cells, which synthesis removes (chformal -remove). read_slang
+# would drop them too, but it keeps the functions in crsic_recip.v static,
+# as Verilog-2005 says, and their common variables then have several drivers.
+export SYNTH_HDL_FRONTEND =
+export SYNTH_CANONICALIZE_TCL = $(HOOK_DIR)/synth_keep_macros.tcl
+
+# Flat: against keeping the modules, it gave 10% fewer cells and 5% less
+# area for the same worst slack before placement.
+export SYNTH_HIERARCHICAL = 0
+
+# mapping for speed
+export SYNTH_ARGS       = -noabc
+export ADDER_MAP_FILE   =
+export ABC_AREA         = 0
+
+# scan_en is freed in the flow's copy of the SDC
+export POST_SYNTH_TCL   = $(HOOK_DIR)/free_scan_enable.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL   = $(HOOK_DIR)/floorplan.tcl
+
+# Cell area (um2) to size the core with while the netlist lacks its logic
+export PLANNED_CELL_AREA  ?=
+
+export POST_FLOORPLAN_TCL  = $(HOOK_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(HOOK_DIR)/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(HOOK_DIR)/pins.tcl
+export IO_PLACER_H      = M4 M6
+export IO_PLACER_V      = M5 M7
+export PLACE_PINS_ARGS  = -min_distance 2 -min_distance_in_tracks
+
+# After the scan swap the cells fill 54% of the rows beside the macros. A
+# target 8 points above that lets the placer spread them for routing
+# without stretching the datapath.
+export PLACE_DENSITY    = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# setup repair after repair_design, before legalisation
+export POST_RESIZE_TCL  = $(HOOK_DIR)/place_repair.tcl
+export TNS_END_PERCENT  = 100
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+export CTS_BUF_LIST     = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL      = $(HOOK_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL     = $(HOOK_DIR)/clock_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ---------------------------------------------------------------------------
+# Routing and final report
+# ---------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl

@@ -1,0 +1,27 @@
+.. ===========================================================================
+.. README.rst
+.. Table of the flow runs of crsic
+.. ===========================================================================
+
+==========
+crsic runs
+==========
+
+1 Runs
+======
+
+Every run of the flow that decided something is listed below, failed ones
+too. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 27 ps
+of setup uncertainty, with the flow's own parasitic estimate. The record of
+each run is the .rst file of its name, with its layout picture.
+
+.. table:: Runs
+
+   ===== ============ ========== ========= ========== ========== ======== ===== ===========
+   Run   Stage        WNS (ps)   TNS (ns)  Hold (ps)  Overflow   DRC      Cells Area (um2)
+   ===== ============ ========== ========= ========== ========== ======== ===== ===========
+   p1    placement    -253.3     -540.6    not run    not run    not run  227.9k 41,679
+   ===== ============ ========== ========= ========== ========== ======== ===== ===========
+
+Cells are the placed standard cells without taps and fill. Area is the
+flow's design area (standard cells and macros).
