@@ -278,6 +278,8 @@ module crsic (
     wire [191:0]  res_post_data;
     wire          valid_2;
     wire [15:0]   info_2;
+    wire          valid_4;
+    wire [15:0]   info_4;
     wire          valid_5;
     wire [15:0]   info_5;
     wire [383:0]  filtered;
@@ -293,6 +295,7 @@ module crsic (
         .reset_n          (filter_reset_n),
         .scan_en          (scan_en),
         .advance          (advance),
+        .phase            (phase),
         .solver_valid     (solver_valid),
         .solver_info      (solver_info),
         .solver_est       (solver_est),
@@ -313,6 +316,8 @@ module crsic (
         .res_post_data    (res_post_data),
         .valid_2          (valid_2),
         .info_2           (info_2),
+        .valid_4          (valid_4),
+        .info_4           (info_4),
         .valid_5          (valid_5),
         .info_5           (info_5),
         .filtered         (filtered)
@@ -326,6 +331,8 @@ module crsic (
         .active              (active),
         .valid_2             (valid_2),
         .info_2              (info_2),
+        .valid_4             (valid_4),
+        .info_4              (info_4),
         .valid_5             (valid_5),
         .info_5              (info_5),
         .filtered            (filtered),

@@ -12,6 +12,8 @@ module crsic_canceller (
     input  wire [2:0]    active,
     input  wire          valid_2,
     input  wire [15:0]   info_2,
+    input  wire          valid_4,
+    input  wire [15:0]   info_4,
     input  wire          valid_5,
     input  wire [15:0]   info_5,
     input  wire [383:0]  filtered,
@@ -79,9 +81,50 @@ module crsic_canceller (
     end
 
     // -----------------------------------------------------------------------
-    // Stage 6: interferer sum and serving product
+    // Stage 5: signs of the interferer terms
     // -----------------------------------------------------------------------
-    // full adders over whole vectors, for the carry-save sums below
+    // clean = y - x1 f1 - x2 f2, with x = (1 - 2 bitI) + j (1 - 2 bitQ), is
+    // y plus four terms of f1 and f2, each negated or not. A negated term is
+    // its complement, and the ones it lacks are added as a small count.
+    // Each antenna has its own copy of the signs and of the active cells.
+    wire [15:0] flip_re;
+    wire [15:0] flip_im;
+    wire [15:0] used;
+
+    genvar a;
+    genvar t;
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : g_signs
+            reg  [3:0] negate_re;
+            reg  [3:0] negate_im;
+            reg  [3:0] cells;
+            wire       clk_signs;
+
+            crsic_clock_gate u_gate_signs (
+                .clk         (clk),
+                .enable      (advance & valid_4),
+                .test_enable (scan_en),
+                .gated_clk   (clk_signs)
+            );
+
+            // terms of the real part: re f1, im f1, re f2, im f2; of the
+            // imaginary part: im f1, re f1, im f2, re f2
+            always @(posedge clk_signs) begin
+                negate_re <= {info_4[15], ~info_4[14], info_4[13], ~info_4[12]};
+                negate_im <= {~info_4[15], ~info_4[14], ~info_4[13], ~info_4[12]};
+                cells     <= {active[2], active[2], active[1], active[1]};
+            end
+
+            assign flip_re[4*a +: 4] = negate_re;
+            assign flip_im[4*a +: 4] = negate_im;
+            assign used[4*a +: 4]    = cells;
+        end
+    endgenerate
+
+    // -----------------------------------------------------------------------
+    // Stage 6: carry-save clean sum and serving partial products
+    // -----------------------------------------------------------------------
+    // full adders over whole vectors
     function [37:0] carry_save;
         input [18:0] x;
         input [18:0] y;
@@ -91,64 +134,63 @@ module crsic_canceller (
         end
     endfunction
 
-    wire [151:0] interference;
-    wire [143:0] serving;
+    wire [303:0] clean_rows;
+    wire [159:0] serving_high;
+    wire [199:0] serving_low;
 
-    genvar a;
-    genvar t;
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_antenna
             wire [15:0] re_1 = filtered[128 + 32*a +: 16];
             wire [15:0] im_1 = filtered[128 + 32*a + 16 +: 16];
             wire [15:0] re_2 = filtered[256 + 32*a +: 16];
             wire [15:0] im_2 = filtered[256 + 32*a + 16 +: 16];
-
-            // x f = (xI fI - xQ fQ) + j (xI fQ + xQ fI), with xI, xQ = +-1.
-            // A negated term is its complement, and the ones it lacks are
-            // added as a small count.
-            wire [3:0]  negate_re = {~info_5[15], info_5[14], ~info_5[13], info_5[12]};
-            wire [3:0]  negate_im = {info_5[15], info_5[14], info_5[13], info_5[12]};
-            wire [3:0]  used      = {active[2], active[2], active[1], active[1]};
+            wire [15:0] y_re = tone[32*a +: 16];
+            wire [15:0] y_im = tone[32*a + 16 +: 16];
+            wire [3:0]  negate_re = flip_re[4*a +: 4];
+            wire [3:0]  negate_im = flip_im[4*a +: 4];
+            wire [3:0]  cells     = used[4*a +: 4];
             wire [75:0] terms_re  = {{{3{im_2[15]}}, im_2}, {{3{re_2[15]}}, re_2}, {{3{im_1[15]}}, im_1}, {{3{re_1[15]}}, re_1}};
             wire [75:0] terms_im  = {{{3{re_2[15]}}, re_2}, {{3{im_2[15]}}, im_2}, {{3{re_1[15]}}, re_1}, {{3{im_1[15]}}, im_1}};
             wire [75:0] rows_re;
             wire [75:0] rows_im;
-            wire [2:0]  count_re  = {2'd0, negate_re[0] & used[0]} + {2'd0, negate_re[1] & used[1]}
-                                  + {2'd0, negate_re[2] & used[2]} + {2'd0, negate_re[3] & used[3]};
-            wire [2:0]  count_im  = {2'd0, negate_im[0] & used[0]} + {2'd0, negate_im[1] & used[1]}
-                                  + {2'd0, negate_im[2] & used[2]} + {2'd0, negate_im[3] & used[3]};
+            wire [2:0]  count_re  = {2'd0, negate_re[0] & cells[0]} + {2'd0, negate_re[1] & cells[1]}
+                                  + {2'd0, negate_re[2] & cells[2]} + {2'd0, negate_re[3] & cells[3]};
+            wire [2:0]  count_im  = {2'd0, negate_im[0] & cells[0]} + {2'd0, negate_im[1] & cells[1]}
+                                  + {2'd0, negate_im[2] & cells[2]} + {2'd0, negate_im[3] & cells[3]};
 
             for (t = 0; t < 4; t = t + 1) begin : g_term
-                assign rows_re[19*t +: 19] = used[t] ? (terms_re[19*t +: 19] ^ {19{negate_re[t]}}) : 19'd0;
-                assign rows_im[19*t +: 19] = used[t] ? (terms_im[19*t +: 19] ^ {19{negate_im[t]}}) : 19'd0;
+                assign rows_re[19*t +: 19] = cells[t] ? (terms_re[19*t +: 19] ^ {19{negate_re[t]}}) : 19'd0;
+                assign rows_im[19*t +: 19] = cells[t] ? (terms_im[19*t +: 19] ^ {19{negate_im[t]}}) : 19'd0;
             end
 
-            wire [37:0] first_re  = carry_save(rows_re[18:0], rows_re[37:19], rows_re[56:38]);
-            wire [37:0] second_re = carry_save(first_re[18:0], first_re[37:19], rows_re[75:57]);
-            wire [37:0] third_re  = carry_save(second_re[18:0], second_re[37:19], {16'd0, count_re});
-            wire [37:0] first_im  = carry_save(rows_im[18:0], rows_im[37:19], rows_im[56:38]);
-            wire [37:0] second_im = carry_save(first_im[18:0], first_im[37:19], rows_im[75:57]);
-            wire [37:0] third_im  = carry_save(second_im[18:0], second_im[37:19], {16'd0, count_im});
+            wire [37:0] first_re  = carry_save({{3{y_re[15]}}, y_re}, rows_re[18:0], rows_re[37:19]);
+            wire [37:0] second_re = carry_save(rows_re[56:38], rows_re[75:57], {16'd0, count_re});
+            wire [37:0] third_re  = carry_save(first_re[18:0], first_re[37:19], second_re[18:0]);
+            wire [37:0] fourth_re = carry_save(third_re[18:0], third_re[37:19], second_re[37:19]);
+            wire [37:0] first_im  = carry_save({{3{y_im[15]}}, y_im}, rows_im[18:0], rows_im[37:19]);
+            wire [37:0] second_im = carry_save(rows_im[56:38], rows_im[75:57], {16'd0, count_im});
+            wire [37:0] third_im  = carry_save(first_im[18:0], first_im[37:19], second_im[18:0]);
+            wire [37:0] fourth_im = carry_save(third_im[18:0], third_im[37:19], second_im[37:19]);
 
-            assign interference[38*a +: 19]      = third_re[18:0] + third_re[37:19];
-            assign interference[38*a + 19 +: 19] = third_im[18:0] + third_im[37:19];
+            assign clean_rows[76*a +: 38]      = fourth_re;
+            assign clean_rows[76*a + 38 +: 38] = fourth_im;
         end
 
+        // 23170 = 11 * 2^11 + 321 * 2, and each factor takes one sum here
         for (a = 0; a < 8; a = a + 1) begin : g_serving
-            // 23170 = 2^14 + 2^12 + 2^11 + 2^9 + 2^7 + 2^1
-            wire signed [31:0] estimate = {{16{filtered[16*a+15]}}, filtered[16*a +: 16]};
-            wire signed [31:0] biased   = (estimate <<< 14) + (estimate <<< 12) + (estimate <<< 11)
-                                        + (estimate <<< 9) + (estimate <<< 7) + (estimate <<< 1)
-                                        + 32'sd8192 - {31'd0, filtered[16*a+15]};
-            assign serving[18*a +: 18] = biased[31:14];
+            wire signed [19:0] wide_11  = {{4{filtered[16*a+15]}}, filtered[16*a +: 16]};
+            wire signed [24:0] wide_321 = {{9{filtered[16*a+15]}}, filtered[16*a +: 16]};
+
+            assign serving_high[20*a +: 20] = (wide_11 <<< 3) + (wide_11 <<< 1) + wide_11;
+            assign serving_low[25*a +: 25]  = (wide_321 <<< 8) + (wide_321 <<< 6) + wide_321;
         end
     endgenerate
 
     reg          valid_6;
     reg  [15:0]  info_6;
-    reg  [151:0] interference_6;
-    reg  [143:0] serving_6;
-    reg  [127:0] tone_6;
+    reg  [303:0] clean_6;
+    reg  [159:0] high_6;
+    reg  [199:0] low_6;
     wire         clk_stage_6;
 
     always @(posedge clk) begin
@@ -170,14 +212,14 @@ module crsic_canceller (
 
     // The tone read at stage 3 is held only until stage 5 advances.
     always @(posedge clk_stage_6) begin
-        info_6         <= info_5;
-        interference_6 <= interference;
-        serving_6      <= serving;
-        tone_6         <= tone;
+        info_6  <= info_5;
+        clean_6 <= clean_rows;
+        high_6  <= serving_high;
+        low_6   <= serving_low;
     end
 
     // -----------------------------------------------------------------------
-    // Stage 7: subtraction and saturation
+    // Stage 7: final sums and saturation
     // -----------------------------------------------------------------------
     wire [127:0] clean;
     wire [127:0] scaled;
@@ -185,16 +227,19 @@ module crsic_canceller (
 
     generate
         for (a = 0; a < 8; a = a + 1) begin : g_clean
-            wire signed [15:0] received = tone_6[16*a +: 16];
-            wire signed [18:0] other    = interference_6[19*a +: 19];
-            wire signed [18:0] wide     = {{3{received[15]}}, received} - other;
+            wire signed [18:0] wide = clean_6[38*a +: 19] + clean_6[38*a + 19 +: 19];
 
             assign clean[16*a +: 16] = (wide > 19'sd32767) ? 16'h7fff :
                                        (wide < -19'sd32768) ? 16'h8000 : wide[15:0];
         end
 
         for (a = 0; a < 8; a = a + 1) begin : g_scaled
-            wire signed [17:0] rounded = serving_6[18*a +: 18];
+            // rnd(., 14) rounds half away from zero, so a negative product
+            // takes one less before the carry
+            wire signed [31:0] high    = {{12{high_6[20*a+19]}}, high_6[20*a +: 20]};
+            wire signed [31:0] low     = {{7{low_6[25*a+24]}}, low_6[25*a +: 25]};
+            wire signed [31:0] biased  = (high <<< 11) + (low <<< 1) + 32'sd8192 - {31'd0, high_6[20*a+19]};
+            wire signed [17:0] rounded = biased[31:14];
 
             assign scaled[16*a +: 16] = (rounded > 18'sd32767) ? 16'h7fff :
                                         (rounded < -18'sd32768) ? 16'h8000 : rounded[15:0];

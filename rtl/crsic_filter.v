@@ -8,6 +8,7 @@ module crsic_filter (
     input  wire          reset_n,
     input  wire          scan_en,
     input  wire          advance,
+    input  wire          phase,
 
     input  wire          solver_valid,
     input  wire [15:0]   solver_info,
@@ -32,6 +33,8 @@ module crsic_filter (
 
     output reg           valid_2,
     output reg  [15:0]   info_2,
+    output reg           valid_4,
+    output reg  [15:0]   info_4,
     output reg           valid_5,
     output reg  [15:0]   info_5,
     output reg  [383:0]  filtered
@@ -52,30 +55,23 @@ module crsic_filter (
         end
     endfunction
 
-    function [31:0] square_sum;
-        input [479:0] rows_re;
-        input [479:0] rows_im;
-        integer       n;
-        begin
-            square_sum = 32'd8192;
-            for (n = 0; n < 15; n = n + 1) begin
-                square_sum = square_sum + rows_re[32*n +: 32] + rows_im[32*n +: 32];
-            end
-        end
-    endfunction
-
-    genvar k;
-    genvar c;
+    genvar g;
     genvar j;
     genvar i;
 
+    // Stage data registers are split in twelve groups, one per cell and
+    // antenna, each with its own clock gate and its own copy of the select
+    // and configuration bits, so that no select drives more than one group.
     reg        valid_1;
     reg        valid_3;
-    reg        valid_4;
     reg [15:0] info_1;
     reg [15:0] info_3;
-    reg [15:0] info_4;
     reg [2:0]  read_pending;
+    wire       clk_info_1;
+    wire       clk_info_2;
+    wire       clk_info_3;
+    wire       clk_info_4;
+    wire       clk_info_5;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -97,88 +93,139 @@ module crsic_filter (
         end
     end
 
+    crsic_clock_gate u_gate_info_1 (
+        .clk         (clk),
+        .enable      (advance & solver_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_info_1)
+    );
+
+    crsic_clock_gate u_gate_info_2 (
+        .clk         (clk),
+        .enable      (advance & valid_1),
+        .test_enable (scan_en),
+        .gated_clk   (clk_info_2)
+    );
+
+    crsic_clock_gate u_gate_info_3 (
+        .clk         (clk),
+        .enable      (advance & valid_2),
+        .test_enable (scan_en),
+        .gated_clk   (clk_info_3)
+    );
+
+    crsic_clock_gate u_gate_info_4 (
+        .clk         (clk),
+        .enable      (advance & valid_3),
+        .test_enable (scan_en),
+        .gated_clk   (clk_info_4)
+    );
+
+    crsic_clock_gate u_gate_info_5 (
+        .clk         (clk),
+        .enable      (advance & valid_4),
+        .test_enable (scan_en),
+        .gated_clk   (clk_info_5)
+    );
+
+    always @(posedge clk_info_1) begin
+        info_1 <= solver_info;
+    end
+
+    always @(posedge clk_info_2) begin
+        info_2 <= info_1;
+    end
+
+    always @(posedge clk_info_3) begin
+        info_3 <= info_2;
+    end
+
+    always @(posedge clk_info_4) begin
+        info_4 <= info_3;
+    end
+
+    always @(posedge clk_info_5) begin
+        info_5 <= info_4;
+    end
+
     // -----------------------------------------------------------------------
-    // Stage 1: RB average
+    // Stage 1: solver result
     // -----------------------------------------------------------------------
-    reg  [383:0] first_est_0;
-    reg  [383:0] first_est_1;
-    reg  [383:0] average_1;
+    // The estimate is only registered here, because the solver's info bits
+    // would otherwise select all 384 bits of the RB average.
     wire         clk_first_0;
     wire         clk_first_1;
-    wire         clk_stage_1;
-    wire         pilot_0   = solver_valid & ~solver_info[0];
-    wire         first_0   = ~solver_info[2];
-    wire [383:0] first_est = solver_info[1] ? first_est_1 : first_est_0;
+    wire         read = advance & valid_1 & ~info_1[0] & ~info_1[2];
     wire [383:0] average;
 
     crsic_clock_gate u_gate_first_0 (
         .clk         (clk),
-        .enable      (advance & pilot_0 & first_0 & ~solver_info[1]),
+        .enable      (read & ~info_1[1]),
         .test_enable (scan_en),
         .gated_clk   (clk_first_0)
     );
 
     crsic_clock_gate u_gate_first_1 (
         .clk         (clk),
-        .enable      (advance & pilot_0 & first_0 & solver_info[1]),
+        .enable      (read & info_1[1]),
         .test_enable (scan_en),
         .gated_clk   (clk_first_1)
     );
 
-    always @(posedge clk_first_0) begin
-        first_est_0 <= solver_est;
-    end
-
-    always @(posedge clk_first_1) begin
-        first_est_1 <= solver_est;
-    end
-
     generate
-        for (k = 0; k < 24; k = k + 1) begin : g_average
-            // rnd(x, 1) adds the carry only to a positive sum
-            wire [16:0] sum   = {solver_est[16*k+15], solver_est[16*k +: 16]}
-                              + {first_est[16*k+15], first_est[16*k +: 16]};
-            wire [16:0] above = {solver_est[16*k+15], solver_est[16*k +: 16]}
-                              + {first_est[16*k+15], first_est[16*k +: 16]} + 17'd1;
-            wire [15:0] mean  = sum[16] ? sum[16:1] : above[16:1];
+        for (g = 0; g < 12; g = g + 1) begin : g_stage_1
+            reg  [31:0] est;
+            reg         port;
+            reg         first;
+            reg  [31:0] first_0;
+            reg  [31:0] first_1;
+            wire        clk_stage;
 
-            assign average[16*k +: 16] = first_0 ? solver_est[16*k +: 16] : mean;
+            crsic_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (advance & solver_valid),
+                .test_enable (scan_en),
+                .gated_clk   (clk_stage)
+            );
+
+            always @(posedge clk_stage) begin
+                est   <= solver_est[32*g +: 32];
+                port  <= solver_info[1];
+                first <= ~solver_info[2];
+            end
+
+            always @(posedge clk_first_0) begin
+                first_0 <= est;
+            end
+
+            always @(posedge clk_first_1) begin
+                first_1 <= est;
+            end
+
+            // RB average; rnd(x, 1) adds the carry only to a positive sum
+            for (i = 0; i < 2; i = i + 1) begin : g_part
+                wire [15:0] current = est[16*i +: 16];
+                wire [15:0] earlier = port ? first_1[16*i +: 16] : first_0[16*i +: 16];
+                wire [16:0] sum     = {current[15], current} + {earlier[15], earlier};
+                wire [16:0] above   = {current[15], current} + {earlier[15], earlier} + 17'd1;
+                wire [15:0] mean    = sum[16] ? sum[16:1] : above[16:1];
+
+                assign average[32*g + 16*i +: 16] = first ? current : mean;
+            end
         end
     endgenerate
 
-    crsic_clock_gate u_gate_stage_1 (
-        .clk         (clk),
-        .enable      (advance & solver_valid),
-        .test_enable (scan_en),
-        .gated_clk   (clk_stage_1)
-    );
-
-    always @(posedge clk_stage_1) begin
-        info_1    <= solver_info;
-        average_1 <= average;
-    end
-
     // -----------------------------------------------------------------------
-    // Stage 2: state read
+    // Stage 2: RB average and state read
     // -----------------------------------------------------------------------
     reg  [383:0] average_2;
-    wire         clk_stage_2;
-    wire         read = advance & valid_1 & ~info_1[0] & ~info_1[2];
 
     assign est_read     = {3{read}} & symbol_valid;
     assign res_read     = {3{read}} & symbol_valid;
     assign read_address = {info_1[9:3], info_1[1]};
 
-    crsic_clock_gate u_gate_stage_2 (
-        .clk         (clk),
-        .enable      (advance & valid_1),
-        .test_enable (scan_en),
-        .gated_clk   (clk_stage_2)
-    );
-
-    always @(posedge clk_stage_2) begin
-        info_2    <= info_1;
-        average_2 <= average_1;
+    always @(posedge clk_info_2) begin
+        average_2 <= average;
     end
 
     // Read data holds. The estimate lands in a hold per port, which the
@@ -198,7 +245,7 @@ module crsic_filter (
     end
 
     generate
-        for (c = 0; c < 3; c = c + 1) begin : g_hold
+        for (g = 0; g < 3; g = g + 1) begin : g_hold
             wire        clk_est_0;
             wire        clk_est_1;
             wire        clk_res;
@@ -208,68 +255,53 @@ module crsic_filter (
 
             crsic_clock_gate u_gate_est_0 (
                 .clk         (clk),
-                .enable      (read_pending[c] & ~read_port),
+                .enable      (read_pending[g] & ~read_port),
                 .test_enable (scan_en),
                 .gated_clk   (clk_est_0)
             );
 
             crsic_clock_gate u_gate_est_1 (
                 .clk         (clk),
-                .enable      (read_pending[c] & read_port),
+                .enable      (read_pending[g] & read_port),
                 .test_enable (scan_en),
                 .gated_clk   (clk_est_1)
             );
 
             crsic_clock_gate u_gate_res (
                 .clk         (clk),
-                .enable      (read_pending[c]),
+                .enable      (read_pending[g]),
                 .test_enable (scan_en),
                 .gated_clk   (clk_res)
             );
 
             always @(posedge clk_est_0) begin
-                est_0 <= est_read_data[128*c +: 128];
+                est_0 <= est_read_data[128*g +: 128];
             end
 
             always @(posedge clk_est_1) begin
-                est_1 <= est_read_data[128*c +: 128];
+                est_1 <= est_read_data[128*g +: 128];
             end
 
             always @(posedge clk_res) begin
-                res_hold <= res_read_data[64*c +: 64];
+                res_hold <= res_read_data[64*g +: 64];
             end
 
-            assign est_port_0[128*c +: 128] = est_0;
-            assign est_port_1[128*c +: 128] = est_1;
-            assign fresh_res[64*c +: 64]    = res_hold;
+            assign est_port_0[128*g +: 128] = est_0;
+            assign est_port_1[128*g +: 128] = est_1;
+            assign fresh_res[64*g +: 64]    = res_hold;
         end
     endgenerate
 
     // -----------------------------------------------------------------------
     // Stage 3: distance to the stored estimate
     // -----------------------------------------------------------------------
-    reg  [383:0] average_3;
     reg  [191:0] old_res_0;
     reg  [191:0] old_res_1;
-    wire         clk_stage_3;
     wire         clk_old_0;
     wire         clk_old_1;
     wire         pilot_3 = valid_3 & ~info_3[0];
     wire         first_3 = ~info_3[2];
     wire         keep_3  = advance & pilot_3 & first_3 & ~info_3[10];
-    wire [383:0] est_old = info_3[1] ? est_port_1 : est_port_0;
-
-    crsic_clock_gate u_gate_stage_3 (
-        .clk         (clk),
-        .enable      (advance & valid_2),
-        .test_enable (scan_en),
-        .gated_clk   (clk_stage_3)
-    );
-
-    always @(posedge clk_stage_3) begin
-        info_3    <= info_2;
-        average_3 <= average_2;
-    end
 
     // A pilot emitted at an error close is its port's last, so it keeps
     // nothing.
@@ -302,76 +334,89 @@ module crsic_filter (
     wire [383:0] distance;
 
     generate
-        for (k = 0; k < 24; k = k + 1) begin : g_step
-            wire        cell_valid = symbol_valid[k / 8];
-            wire [15:0] avg        = average_3[16*k +: 16];
-            wire [15:0] prior      = est_old[16*k +: 16];
-            wire [16:0] delta      = {avg[15], avg} - {prior[15], prior};
-            wire [16:0] back       = {prior[15], prior} - {avg[15], avg};
-            wire [16:0] size       = delta[16] ? back : delta;
+        for (g = 0; g < 12; g = g + 1) begin : g_stage_3
+            reg  [31:0] average_3;
+            reg         port;
+            reg         cell_valid;
+            wire        clk_stage;
 
-            assign base[16*k +: 16]     = cell_valid ? prior : avg;
-            assign sign[k]              = cell_valid & delta[16];
-            assign distance[16*k +: 16] = cell_valid ? size[15:0] : 16'd0;
+            crsic_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (advance & valid_2),
+                .test_enable (scan_en),
+                .gated_clk   (clk_stage)
+            );
+
+            always @(posedge clk_stage) begin
+                average_3  <= average_2[32*g +: 32];
+                port       <= info_2[1];
+                cell_valid <= symbol_valid[g / 4];
+            end
+
+            for (i = 0; i < 2; i = i + 1) begin : g_part
+                wire [15:0] avg   = average_3[16*i +: 16];
+                wire [15:0] prior = port ? est_port_1[32*g + 16*i +: 16] : est_port_0[32*g + 16*i +: 16];
+                wire [16:0] delta = {avg[15], avg} - {prior[15], prior};
+                wire [16:0] back  = {prior[15], prior} - {avg[15], avg};
+                wire [16:0] size  = delta[16] ? back : delta;
+
+                assign base[32*g + 16*i +: 16]     = cell_valid ? prior : avg;
+                assign sign[2*g + i]               = cell_valid & delta[16];
+                assign distance[32*g + 16*i +: 16] = cell_valid ? size[15:0] : 16'd0;
+            end
         end
     endgenerate
 
     // -----------------------------------------------------------------------
     // Stage 4: estimate recursion
     // -----------------------------------------------------------------------
-    reg  [383:0] base_4;
-    reg  [23:0]  sign_4;
-    reg  [383:0] distance_4;
-    wire         clk_stage_4;
-    wire         pilot_4  = valid_4 & ~info_4[0];
-    wire         second_4 = info_4[2];
-    wire [383:0] recursion;
-
-    crsic_clock_gate u_gate_stage_4 (
-        .clk         (clk),
-        .enable      (advance & valid_3),
-        .test_enable (scan_en),
-        .gated_clk   (clk_stage_4)
-    );
-
-    always @(posedge clk_stage_4) begin
-        info_4     <= info_3;
-        base_4     <= base;
-        sign_4     <= sign;
-        distance_4 <= distance;
-    end
-
     // rnd(d, k) = sign(d) ((|d| >> k) + |d|[k-1]), so the recursion is one
     // sum, with the negation of a negative step as complement and carry.
     // The result lies between the stored estimate and the average, so it
     // needs no saturation.
-    wire [3:0] cut = {1'b0, est_shift} - 4'd1;
+    wire [383:0] distance_4;
+    wire [383:0] recursion;
 
     generate
-        for (k = 0; k < 24; k = k + 1) begin : g_recursion
-            wire [15:0] prior = base_4[16*k +: 16];
-            wire [15:0] size  = distance_4[16*k +: 16];
-            wire [15:0] part  = size >> est_shift;
-            wire        carry = (est_shift != 3'd0) & size[cut];
+        for (g = 0; g < 12; g = g + 1) begin : g_stage_4
+            reg  [31:0] base_4;
+            reg  [1:0]  sign_4;
+            reg  [31:0] size_4;
+            reg  [2:0]  shift;
+            wire        clk_stage;
+            wire [3:0]  cut = {1'b0, shift} - 4'd1;
 
-            assign recursion[16*k +: 16] = prior + (part ^ {16{sign_4[k]}}) + {15'd0, carry ^ sign_4[k]};
+            crsic_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (advance & valid_3),
+                .test_enable (scan_en),
+                .gated_clk   (clk_stage)
+            );
+
+            always @(posedge clk_stage) begin
+                base_4 <= base[32*g +: 32];
+                sign_4 <= sign[2*g +: 2];
+                size_4 <= distance[32*g +: 32];
+                shift  <= est_shift;
+            end
+
+            for (i = 0; i < 2; i = i + 1) begin : g_part
+                wire [15:0] prior = base_4[16*i +: 16];
+                wire [15:0] size  = size_4[16*i +: 16];
+                wire [15:0] part  = size >> shift;
+                wire        carry = (shift != 3'd0) & size[cut];
+
+                assign recursion[32*g + 16*i +: 16] = prior + (part ^ {16{sign_4[i]}}) + {15'd0, carry ^ sign_4[i]};
+            end
+
+            assign distance_4[32*g +: 32] = size_4;
         end
     endgenerate
 
     // -----------------------------------------------------------------------
     // Stage 5: estimate write
     // -----------------------------------------------------------------------
-    wire clk_stage_5;
-
-    crsic_clock_gate u_gate_stage_5 (
-        .clk         (clk),
-        .enable      (advance & valid_4),
-        .test_enable (scan_en),
-        .gated_clk   (clk_stage_5)
-    );
-
-    always @(posedge clk_stage_5) begin
-        info_5   <= info_4;
+    always @(posedge clk_info_5) begin
         filtered <= recursion;
     end
 
@@ -384,29 +429,30 @@ module crsic_filter (
     // -----------------------------------------------------------------------
     // Second pilots take a side path of stages 5 to 8. Tokens are two stages
     // apart, so one squarer set serves antennas 0 and 2 of all cells from
-    // stage 4 and antennas 1 and 3 from stage 5. It is split into a
-    // carry-save tree and a final addition, one stage each.
+    // stage 4 and antennas 1 and 3 from stage 5. Each squarer is a
+    // carry-save tree in two parts and a final sum, one stage each, and the
+    // distance to the stored residual is taken with the saturation.
     function [991:0] carry_save;
         input [991:0] rows;
         input integer count;
-        integer       g;
         integer       n;
+        integer       r;
         reg   [31:0]  a;
         reg   [31:0]  b;
         reg   [31:0]  d;
         begin
             carry_save = 992'd0;
             n          = 0;
-            for (g = 0; g + 2 < count; g = g + 3) begin
-                a                          = rows[32*g +: 32];
-                b                          = rows[32*(g+1) +: 32];
-                d                          = rows[32*(g+2) +: 32];
+            for (r = 0; r + 2 < count; r = r + 3) begin
+                a                          = rows[32*r +: 32];
+                b                          = rows[32*(r+1) +: 32];
+                d                          = rows[32*(r+2) +: 32];
                 carry_save[32*n +: 32]     = a ^ b ^ d;
                 carry_save[32*(n+1) +: 32] = ((a & b) | (a & d) | (b & d)) << 1;
                 n                          = n + 2;
             end
-            for (g = count - count % 3; g < count; g = g + 1) begin
-                carry_save[32*n +: 32] = rows[32*g +: 32];
+            for (r = count - count % 3; r < count; r = r + 1) begin
+                carry_save[32*n +: 32] = rows[32*r +: 32];
                 n                      = n + 1;
             end
         end
@@ -416,40 +462,136 @@ module crsic_filter (
     reg          second_valid_6;
     reg          second_valid_7;
     reg          second_valid_8;
-    reg          second_port_5;
-    reg          second_port_6;
-    reg          second_port_7;
+    reg  [5:0]   half;
     reg  [7:0]   second_address_5;
     reg  [7:0]   second_address_6;
     reg  [7:0]   second_address_7;
     reg  [7:0]   second_address_8;
-    reg  [191:0] upper_5;
-    reg  [383:0] tree;
-    reg  [5:0]   tree_high;
-    reg  [95:0]  lower_6;
-    reg  [191:0] squared_7;
-    reg  [203:0] delta_8;
-    reg  [191:0] prior_8;
+    reg  [101:0] lower_7;
     wire         clk_second_5;
     wire         clk_second_6;
     wire         clk_second_7;
     wire         clk_second_8;
-    wire         clk_tree;
-    wire         move_4 = advance & pilot_4 & second_4;
-    wire [191:0] square_in;
-    wire [191:0] upper;
-    wire [383:0] tree_in;
-    wire [5:0]   high_in;
-    wire [95:0]  squared;
+    wire         clk_lower;
+    wire         pilot_4  = valid_4 & ~info_4[0];
+    wire         second_4 = info_4[2];
+    wire         move_4   = advance & pilot_4 & second_4;
+    wire         tick_a   = move_4 | (advance & second_valid_5);
+    wire         tick_b   = advance & (second_valid_5 | second_valid_6);
+    wire [101:0] step;
+    wire [191:0] res_base;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            second_valid_5 <= 1'b0;
+            second_valid_6 <= 1'b0;
+            second_valid_7 <= 1'b0;
+            second_valid_8 <= 1'b0;
+        end else if (advance) begin
+            second_valid_5 <= pilot_4 & second_4;
+            second_valid_6 <= second_valid_5;
+            second_valid_7 <= second_valid_6;
+            second_valid_8 <= second_valid_7;
+        end
+    end
+
+    // Copies of the phase select the antenna pair of each squarer. A second
+    // pilot is at stage 4 and 6 in phase 0 and at stage 5 and 7 in phase 1.
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            half <= 6'd0;
+        end else begin
+            half <= half ^ {6{advance}};
+        end
+    end
+
+    crsic_clock_gate u_gate_second_5 (
+        .clk         (clk),
+        .enable      (move_4),
+        .test_enable (scan_en),
+        .gated_clk   (clk_second_5)
+    );
+
+    always @(posedge clk_second_5) begin
+        second_address_5 <= {info_4[9:3], info_4[1]};
+    end
+
+    crsic_clock_gate u_gate_second_6 (
+        .clk         (clk),
+        .enable      (advance & second_valid_5),
+        .test_enable (scan_en),
+        .gated_clk   (clk_second_6)
+    );
+
+    always @(posedge clk_second_6) begin
+        second_address_6 <= second_address_5;
+    end
+
+    crsic_clock_gate u_gate_second_7 (
+        .clk         (clk),
+        .enable      (advance & second_valid_6),
+        .test_enable (scan_en),
+        .gated_clk   (clk_second_7)
+    );
+
+    always @(posedge clk_second_7) begin
+        second_address_7 <= second_address_6;
+    end
+
+    crsic_clock_gate u_gate_lower (
+        .clk         (clk),
+        .enable      (advance & second_valid_6),
+        .test_enable (scan_en),
+        .gated_clk   (clk_lower)
+    );
+
+    always @(posedge clk_lower) begin
+        lower_7 <= step;
+    end
+
+    crsic_clock_gate u_gate_second_8 (
+        .clk         (clk),
+        .enable      (advance & second_valid_7),
+        .test_enable (scan_en),
+        .gated_clk   (clk_second_8)
+    );
+
+    always @(posedge clk_second_8) begin
+        second_address_8 <= second_address_7;
+    end
 
     generate
         for (j = 0; j < 6; j = j + 1) begin : g_square
+            wire        clk_upper;
+            wire        clk_part_a;
+            wire        clk_part_b;
+            wire        clk_result;
+            reg  [31:0] upper;
+            reg  [159:0] part_a;
+            reg         high_a;
+            reg  [63:0] part_b;
+            reg         high_b;
+            reg         port_b;
+            reg         valid_b;
+            reg  [16:0] step_8;
+            reg  [16:0] lower_8;
+            reg  [31:0] prior_8;
+            reg  [2:0]  shift_8;
+            wire [31:0] square_in = half[j] ? upper : distance_4[64*j +: 32];
+            wire [15:0] real_part = square_in[15:0];
+            wire [15:0] imag_part = square_in[31:16];
             wire [991:0] rows;
-            wire [15:0]  real_part = square_in[32*j +: 16];
-            wire [15:0]  imag_part = square_in[32*j+16 +: 16];
 
-            assign square_in[32*j +: 32] = second_valid_5 ? upper_5[32*j +: 32] : distance_4[64*j +: 32];
-            assign upper[32*j +: 32]     = distance_4[64*j+32 +: 32];
+            crsic_clock_gate u_gate_upper (
+                .clk         (clk),
+                .enable      (move_4),
+                .test_enable (scan_en),
+                .gated_clk   (clk_upper)
+            );
+
+            always @(posedge clk_upper) begin
+                upper <= distance_4[64*j + 32 +: 32];
+            end
 
             // x^2 as the sum of x[i] (1 + 4 (x >> (i + 1))) 2^(2i), with the
             // rounding constant of rnd(., 14) as one more row
@@ -468,136 +610,76 @@ module crsic_filter (
             wire [991:0] level_3 = carry_save(level_2, 14);
             wire [991:0] level_4 = carry_save(level_3, 10);
             wire [991:0] level_5 = carry_save(level_4, 7);
-            wire [991:0] level_6 = carry_save(level_5, 5);
+
+            crsic_clock_gate u_gate_part_a (
+                .clk         (clk),
+                .enable      (tick_a),
+                .test_enable (scan_en),
+                .gated_clk   (clk_part_a)
+            );
+
+            always @(posedge clk_part_a) begin
+                part_a <= level_5[159:0];
+                high_a <= real_part[15] | imag_part[15];
+            end
+
+            wire [991:0] level_6 = carry_save({832'd0, part_a}, 5);
             wire [991:0] level_7 = carry_save(level_6, 4);
             wire [991:0] level_8 = carry_save(level_7, 3);
 
-            assign tree_in[64*j +: 64] = level_8[63:0];
-            assign high_in[j]          = real_part[15] | imag_part[15];
+            crsic_clock_gate u_gate_part_b (
+                .clk         (clk),
+                .enable      (tick_b),
+                .test_enable (scan_en),
+                .gated_clk   (clk_part_b)
+            );
 
-            // saturated when a part reaches 2^15 or the sum 2^30
-            wire [31:0] sum = tree[64*j +: 32] + tree[64*j+32 +: 32];
+            always @(posedge clk_part_b) begin
+                part_b  <= level_8[63:0];
+                high_b  <= high_a;
+                port_b  <= second_address_5[0];
+                valid_b <= symbol_valid[j / 2];
+            end
 
-            assign squared[16*j +: 16] = (tree_high[j] | (sum[31:30] != 2'd0)) ? 16'hffff : sum[29:14];
-        end
-    endgenerate
+            // stages 6 and 7: rnd(., 14) with saturation, and the distance
+            // to the stored residual, zero for a cell without valid state
+            wire [31:0] sum       = part_b[31:0] + part_b[63:32];
+            wire [15:0] squared   = (high_b | (sum[31:30] != 2'd0)) ? 16'hffff : sum[29:14];
+            wire [31:0] old_pair  = port_b ? old_res_1[32*j +: 32] : old_res_0[32*j +: 32];
+            wire [15:0] old_value = half[j] ? old_pair[31:16] : old_pair[15:0];
+            wire [16:0] delta     = {1'b0, squared} - {1'b0, old_value};
 
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            second_valid_5 <= 1'b0;
-            second_valid_6 <= 1'b0;
-            second_valid_7 <= 1'b0;
-            second_valid_8 <= 1'b0;
-        end else if (advance) begin
-            second_valid_5 <= pilot_4 & second_4;
-            second_valid_6 <= second_valid_5;
-            second_valid_7 <= second_valid_6;
-            second_valid_8 <= second_valid_7;
-        end
-    end
+            assign step[17*j +: 17]      = valid_b ? delta : 17'd0;
+            assign res_base[32*j +: 32] = valid_b ? old_pair : 32'd0;
 
-    crsic_clock_gate u_gate_tree (
-        .clk         (clk),
-        .enable      (move_4 | (advance & second_valid_5)),
-        .test_enable (scan_en),
-        .gated_clk   (clk_tree)
-    );
+            crsic_clock_gate u_gate_result (
+                .clk         (clk),
+                .enable      (advance & second_valid_7),
+                .test_enable (scan_en),
+                .gated_clk   (clk_result)
+            );
 
-    always @(posedge clk_tree) begin
-        tree      <= tree_in;
-        tree_high <= high_in;
-    end
+            always @(posedge clk_result) begin
+                lower_8 <= lower_7[17*j +: 17];
+                step_8  <= step[17*j +: 17];
+                prior_8 <= res_base[32*j +: 32];
+                shift_8 <= res_shift;
+            end
 
-    crsic_clock_gate u_gate_second_5 (
-        .clk         (clk),
-        .enable      (move_4),
-        .test_enable (scan_en),
-        .gated_clk   (clk_second_5)
-    );
+            // stage 8: residual recursion and write
+            for (i = 0; i < 2; i = i + 1) begin : g_residual
+                wire        [15:0] prior = prior_8[16*i +: 16];
+                wire signed [16:0] change = (i == 0) ? lower_8 : step_8;
+                wire signed [16:0] moved  = change >>> shift_8;
 
-    always @(posedge clk_second_5) begin
-        second_port_5    <= info_4[1];
-        second_address_5 <= {info_4[9:3], info_4[1]};
-        upper_5          <= upper;
-    end
-
-    crsic_clock_gate u_gate_second_6 (
-        .clk         (clk),
-        .enable      (advance & second_valid_5),
-        .test_enable (scan_en),
-        .gated_clk   (clk_second_6)
-    );
-
-    always @(posedge clk_second_6) begin
-        second_port_6    <= second_port_5;
-        second_address_6 <= second_address_5;
-        lower_6          <= squared;
-    end
-
-    crsic_clock_gate u_gate_second_7 (
-        .clk         (clk),
-        .enable      (advance & second_valid_6),
-        .test_enable (scan_en),
-        .gated_clk   (clk_second_7)
-    );
-
-    generate
-        for (j = 0; j < 6; j = j + 1) begin : g_squared
-            always @(posedge clk_second_7) begin
-                squared_7[32*j +: 16]    <= lower_6[16*j +: 16];
-                squared_7[32*j+16 +: 16] <= squared[16*j +: 16];
+                assign res_post_data[32*j + 16*i +: 16] = prior + moved[15:0] + {15'd0, round_up(change, shift_8)};
             end
         end
     endgenerate
 
-    always @(posedge clk_second_7) begin
-        second_port_7    <= second_port_6;
-        second_address_7 <= second_address_6;
-    end
-
-    // stage 7: distance to the stored residual, zero for a cell without
-    // valid state
-    wire [191:0] res_old = second_port_7 ? old_res_1 : old_res_0;
-    wire [191:0] res_base;
-    wire [203:0] res_step;
-
-    generate
-        for (k = 0; k < 12; k = k + 1) begin : g_res_step
-            wire        cell_valid = symbol_valid[k / 4];
-            wire [15:0] prior      = res_old[16*k +: 16];
-            wire [16:0] delta      = {1'b0, squared_7[16*k +: 16]} - {1'b0, prior};
-
-            assign res_base[16*k +: 16] = cell_valid ? prior : 16'd0;
-            assign res_step[17*k +: 17] = cell_valid ? delta : 17'd0;
-        end
-    endgenerate
-
-    crsic_clock_gate u_gate_second_8 (
-        .clk         (clk),
-        .enable      (advance & second_valid_7),
-        .test_enable (scan_en),
-        .gated_clk   (clk_second_8)
-    );
-
-    always @(posedge clk_second_8) begin
-        second_address_8 <= second_address_7;
-        delta_8          <= res_step;
-        prior_8          <= res_base;
-    end
-
-    // stage 8: residual recursion and write
-    // The write is posted here because the reads at stage -2 and at stage 1
-    // after the solver then leave a free cycle for it at any solver latency.
-    generate
-        for (k = 0; k < 12; k = k + 1) begin : g_residual
-            wire        [15:0] prior = prior_8[16*k +: 16];
-            wire signed [16:0] delta = delta_8[17*k +: 17];
-            wire signed [16:0] moved = delta >>> res_shift;
-
-            assign res_post_data[16*k +: 16] = prior + moved[15:0] + {15'd0, round_up(delta, res_shift)};
-        end
-    endgenerate
-
+    // The write is posted at stage 8 because the reads at stage -2 and at
+    // stage 1 after the solver then leave a free cycle for it at any solver
+    // latency.
     assign res_post         = {3{advance & second_valid_8}} & active;
     assign res_post_address = second_address_8;
 
@@ -606,7 +688,9 @@ module crsic_filter (
     // -----------------------------------------------------------------------
     // A first pilot replaces its port's hold only after the port's previous
     // second pilot has passed stage 6, and the squarers serve one stage a
-    // cycle.
+    // cycle. The copies of the phase pick the pair that the stage holds.
+    wire second_port_5 = second_address_5[0];
+    wire second_port_6 = second_address_6[0];
     wire second_busy_0 = (pilot_4 & second_4 & ~info_4[1]) | (second_valid_5 & ~second_port_5) | (second_valid_6 & ~second_port_6);
     wire second_busy_1 = (pilot_4 & second_4 & info_4[1]) | (second_valid_5 & second_port_5) | (second_valid_6 & second_port_6);
 
@@ -615,6 +699,9 @@ module crsic_filter (
             assert (!(keep_3 & ~info_3[1] & second_busy_0));
             assert (!(keep_3 & info_3[1] & second_busy_1));
             assert (!(valid_4 & second_valid_5));
+            assert (half == {6{phase}});
+            assert (!(move_4 & phase));
+            assert (!(second_valid_5 & ~phase));
         end
     end
 

@@ -61,9 +61,11 @@ module crsic_pilot_gen (
     // c_init and jump sequencer
     // -----------------------------------------------------------------------
     // Cycle 0 forms 7 (ns + 1) + l + 1, cycles 1 to 8 multiply it by 2N + 1
-    // for the three cells at once and cycles 9 to 11 jump one cell each.
+    // for the three cells at once, most significant bit first, and cycles 9
+    // to 11 jump one cell each.
     reg         busy;
     reg  [3:0]  cycle_count;
+    reg  [2:0]  jump_cell;
     reg  [7:0]  symbol_term;
     reg  [17:0] product_0;
     reg  [17:0] product_1;
@@ -87,11 +89,18 @@ module crsic_pilot_gen (
     wire [8:0]  id_2       = pending_ids[26:18];
     wire [7:0]  ns_plus    = {3'd0, header_ns} + 8'd1;
     wire [7:0]  term       = ns_plus * 8'd7 + {5'd0, header_l} + 8'd1;
-    wire [3:0]  term_bit   = 4'd8 - cycle_count;
-    wire        multiplier = symbol_term[term_bit[2:0]];
+    wire        multiplier = symbol_term[7];
     wire        multiply   = busy & (cycle_count >= 4'd1) & (cycle_count <= 4'd8);
-    wire        jump       = busy & (cycle_count >= 4'd9);
-    wire [1:0]  jump_cell  = cycle_count[1:0] - 2'd1;
+    wire        jump       = |jump_cell;
+
+    // the cell of the next jump cycle, one-hot
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            jump_cell <= 3'd0;
+        end else begin
+            jump_cell <= {3{busy}} & {cycle_count == 4'd10, cycle_count == 4'd9, cycle_count == 4'd8};
+        end
+    end
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -117,13 +126,13 @@ module crsic_pilot_gen (
 
     crsic_clock_gate u_gate_term (
         .clk         (clk),
-        .enable      (busy & (cycle_count == 4'd0)),
+        .enable      (busy & (cycle_count <= 4'd8)),
         .test_enable (scan_en),
         .gated_clk   (clk_term)
     );
 
     always @(posedge clk_term) begin
-        symbol_term <= term;
+        symbol_term <= (cycle_count == 4'd0) ? term : {symbol_term[6:0], 1'b0};
     end
 
     crsic_clock_gate u_gate_product (
@@ -152,19 +161,8 @@ module crsic_pilot_gen (
     wire [30:0] jumped;
 
     always @(*) begin
-        case (jump_cell)
-            2'd0:    jump_product = product_0;
-            2'd1:    jump_product = product_1;
-            default: jump_product = product_2;
-        endcase
-    end
-
-    always @(*) begin
-        case (jump_cell)
-            2'd0:    jump_id = id_0;
-            2'd1:    jump_id = id_1;
-            default: jump_id = id_2;
-        endcase
+        jump_product = ({18{jump_cell[0]}} & product_0) | ({18{jump_cell[1]}} & product_1) | ({18{jump_cell[2]}} & product_2);
+        jump_id      = ({9{jump_cell[0]}} & id_0) | ({9{jump_cell[1]}} & id_1) | ({9{jump_cell[2]}} & id_2);
     end
 
     genvar row;
@@ -203,21 +201,21 @@ module crsic_pilot_gen (
 
     crsic_clock_gate u_gate_x2_0 (
         .clk         (clk),
-        .enable      (step | (jump & (jump_cell == 2'd0))),
+        .enable      (step | jump_cell[0]),
         .test_enable (scan_en),
         .gated_clk   (clk_x2_0)
     );
 
     crsic_clock_gate u_gate_x2_1 (
         .clk         (clk),
-        .enable      (step | (jump & (jump_cell == 2'd1))),
+        .enable      (step | jump_cell[1]),
         .test_enable (scan_en),
         .gated_clk   (clk_x2_1)
     );
 
     crsic_clock_gate u_gate_x2_2 (
         .clk         (clk),
-        .enable      (step | (jump & (jump_cell == 2'd2))),
+        .enable      (step | jump_cell[2]),
         .test_enable (scan_en),
         .gated_clk   (clk_x2_2)
     );
@@ -269,6 +267,7 @@ module crsic_pilot_gen (
     always @(posedge clk) begin
         if (reset_n) begin
             assert (!(step & busy));
+            assert (jump_cell == ({3{busy}} & {cycle_count == 4'd11, cycle_count == 4'd10, cycle_count == 4'd9}));
         end
     end
 
