@@ -21,6 +21,7 @@ each run is the .rst file of its name, with its layout picture.
    Run   Stage        WNS (ps)   TNS (ns)  Hold (ps)  Overflow   DRC      Cells Area (um2)
    ===== ============ ========== ========= ========== ========== ======== ===== ===========
    p1    placement    -253.3     -540.6    not run    not run    not run  227.9k 41,679
+   p2    placement    +0.04      0         not run    not run    not run  199.2k 39,505
    ===== ============ ========== ========= ========== ========== ======== ===== ===========
 
 Cells are the placed standard cells without taps and fill. Area is the
