@@ -341,3 +341,96 @@ is dropped. The second pilot of an RB takes the first pilot's reads from
 per-port hold registers, so it never reads an entry that its own RB is
 about to write. The RTL asserts one access per macro per cycle, no buffer
 overflow and no read of an entry with a pending write in every bench run.
+
+6 Clocks, reset, modes and test
+===============================
+
+There is one clock, clk, and one synchronous active-low reset, rst_n. The
+reset is registered at the port (crsic_reset) and distributed through one
+more register stage. The exact cycles at the ports are given in the
+interface specification, section 7.
+
+.. table:: Modes
+
+   ====== ========= ========================================================
+   Mode   Period    Conditions
+   ====== ========= ========================================================
+   func   904 ps    scan_en = 0, setup uncertainty 27 ps, hold 8 ps, 5% OCV
+                    on cells and nets, 10% on the SRAMs (typical view only)
+   shift  10 ns     scan_en = 1, same uncertainty and derates
+   ====== ========= ========================================================
+
+Every in_* port has 588 ps of outside delay and every out_* port 362 ps,
+counted from the mean clock arrival at the registers. The remaining ports
+have 588 ps in func and 5 ns in shift. Every port is driven by a BUFx4 and
+loaded with 4 fF. The constraints are flow/crsic.sdc (func) and
+flow/crsic_shift.sdc (shift). The flow itself runs on func with scan_en
+left free, so that shift paths also get hold repair.
+
+Every flip-flop is a scan flip-flop without reset pin. Synthesis maps flops
+to DFFHQNx1 (DFFHQx4, which has no scan twin, is not used). The flow swaps
+them for SDFHx1 after the floorplan and stitches 16 chains by location
+after global placement, scan_in[i] to scan_out[i]. SDFHx1 has only QN, so
+each chain inverts at every flop. The clock gates are the kit's ICG behind
+crsic_clock_gate, with scan_en on the test enable, so that every register
+is clocked during shift.
+
+7 Floorplan
+===========
+
+The core is sized from the synthesized netlist so that standard cells and
+SRAMs fill 54% of it, at 1.4:1. Run p2 gives the derivation below.
+
+.. table:: Core size (run p2)
+
+   ========================== ====================================
+   Quantity                   Value
+   ========================== ====================================
+   synthesized cell area      27,569 um2
+   SRAM area                  9,129 um2 (five 16.72 x 84, three
+                              16.72 x 42 um)
+   core area                  (27,569 + 9,129) / 0.54 = 67,959 um2
+   core                       308.826 x 220.590 um (817 rows), 53.9%
+   die                        312.606 x 223.290 um
+   ========================== ====================================
+
+The SRAMs stand upright (R0 or MY), because their pins lie on one vertical
+M4 edge, and each pin edge faces the logic that uses it with a channel of
+at least 10 um. The tone memories stand back to back on the north edge in
+the west third, above the window and near the ingress pins. The estimate
+memories stand on the north edge of the east half, and the residual
+memories on the south edge beneath them, offset in x so that no column of
+the core is closed by both rows. The pivot chain, the delay line and the
+lanes fill the centre, and the filter, canceller and egress the east
+third. The placement hook (flow/macro_place.tcl) finds the macros by
+instance name and places them from the core's size.
+
+The ingress pins lie in the middle of the west edge and the egress pins in
+the middle of the east edge. clk, rst_n and the scan ports lie on the south
+edge. Pins use M4 to M7.
+
+The power grid has rails on M1 and M2, straps on M5 and M6 at a 5.4 um
+pitch over the logic and over the SRAMs' M4 supply rails, and M7 and M8
+straps at 10.8 um that form the block's supply pins. Signals are routed on
+M1 to M7. Static IR drop must stay within 3% per rail, counting 3 mW for
+each SRAM.
+
+8 Vt plan
+=========
+
+Synthesis and repair use LVT, RVT and SLVT. LVT is named first, so flops
+and clock buffers are LVT. SLVT stays at or below 32% of cells. After
+closure a scripted recovery stage swaps cells with slack to RVT until RVT
+holds at least 30% of cells, with setup and hold still met at SS and FF.
+The census counts placed standard cells without taps, fill and decap. Run
+p2 has 68.1% RVT, 22.4% LVT and 9.5% SLVT after placement.
+
+9 Size
+======
+
+The plan estimated 50,000 placed cells. The first synthesis counted about
+four times that, and run p2 synthesizes 197,526 cells with 30,276 flops.
+Each substitution lane forms about 30 real products of 14 to 20 by 20 bits
+a cycle, and the two lanes alone map to about 80,000 cells. LANES = 2 is
+the lowest value that keeps a pilot every 2 cycles, so it is kept, and the
+planned size of the block is corrected to about 200,000 cells.
