@@ -400,9 +400,8 @@ at least 10 um. The tone memories stand back to back on the north edge in
 the west third, above the window and near the ingress pins. The estimate
 memories stand on the north edge of the east half, and the residual
 memories on the south edge beneath them, offset in x so that no column of
-the core is closed by both rows. The pivot chain, the delay line and the
-lanes fill the centre, and the filter, canceller and egress the east
-third. The placement hook (flow/macro_place.tcl) finds the macros by
+the core is closed by both rows. The logic between them is placed by the
+timing-driven placer, without fences. The placement hook (flow/macro_place.tcl) finds the macros by
 instance name and places them from the core's size.
 
 The ingress pins lie in the middle of the west edge and the egress pins in
