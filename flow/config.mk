@@ -41,8 +41,8 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ---------------------------------------------------------------------------
 # Yosys's own reader (read_verilog -sv) turns the RTL's immediate assertions
 # into formal cells, which synthesis removes (chformal -remove). read_slang
-# would drop them too, but it keeps the functions in crsic_recip.v static,
-# as Verilog-2005 says, and their common variables then have several drivers.
+# would drop them too, but it takes a function without 'automatic' as
+# static, as Verilog-2005 says, and its callers then all drive its variables.
 export SYNTH_HDL_FRONTEND =
 export SYNTH_CANONICALIZE_TCL = $(HOOK_DIR)/synth_keep_macros.tcl
 
