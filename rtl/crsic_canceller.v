@@ -122,7 +122,7 @@ module crsic_canceller (
     endgenerate
 
     // -----------------------------------------------------------------------
-    // Stage 6: carry-save clean sum and serving partial products
+    // Stage 6: carry-save clean sum and serving product
     // -----------------------------------------------------------------------
     // full adders over whole vectors
     function [37:0] carry_save;
@@ -134,9 +134,17 @@ module crsic_canceller (
         end
     endfunction
 
+    function [63:0] wide_save;
+        input [31:0] x;
+        input [31:0] y;
+        input [31:0] z;
+        begin
+            wide_save = {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+        end
+    endfunction
+
     wire [303:0] clean_rows;
-    wire [159:0] serving_high;
-    wire [199:0] serving_low;
+    wire [511:0] serving_rows;
 
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_antenna
@@ -176,21 +184,26 @@ module crsic_canceller (
             assign clean_rows[76*a + 38 +: 38] = fourth_im;
         end
 
-        // 23170 = 11 * 2^11 + 321 * 2, and each factor takes one sum here
+        // 23170 = 2^14 + 2^12 + 2^11 + 2^9 + 2^7 + 2^1. rnd(., 14) rounds
+        // half away from zero, so a negative product takes one less before
+        // the carry.
         for (a = 0; a < 8; a = a + 1) begin : g_serving
-            wire signed [19:0] wide_11  = {{4{filtered[16*a+15]}}, filtered[16*a +: 16]};
-            wire signed [24:0] wide_321 = {{9{filtered[16*a+15]}}, filtered[16*a +: 16]};
+            wire [31:0] estimate = {{16{filtered[16*a+15]}}, filtered[16*a +: 16]};
+            wire [31:0] bias     = filtered[16*a+15] ? 32'd8191 : 32'd8192;
+            wire [63:0] first    = wide_save(estimate << 14, estimate << 12, estimate << 11);
+            wire [63:0] second   = wide_save(estimate << 9, estimate << 7, estimate << 1);
+            wire [63:0] third    = wide_save(first[31:0], first[63:32], second[31:0]);
+            wire [63:0] fourth   = wide_save(second[63:32], bias, third[31:0]);
+            wire [63:0] fifth    = wide_save(fourth[31:0], fourth[63:32], third[63:32]);
 
-            assign serving_high[20*a +: 20] = (wide_11 <<< 3) + (wide_11 <<< 1) + wide_11;
-            assign serving_low[25*a +: 25]  = (wide_321 <<< 8) + (wide_321 <<< 6) + wide_321;
+            assign serving_rows[64*a +: 64] = fifth;
         end
     endgenerate
 
     reg          valid_6;
     reg  [15:0]  info_6;
     reg  [303:0] clean_6;
-    reg  [159:0] high_6;
-    reg  [199:0] low_6;
+    reg  [511:0] serving_6;
     wire         clk_stage_6;
 
     always @(posedge clk) begin
@@ -212,10 +225,9 @@ module crsic_canceller (
 
     // The tone read at stage 3 is held only until stage 5 advances.
     always @(posedge clk_stage_6) begin
-        info_6  <= info_5;
-        clean_6 <= clean_rows;
-        high_6  <= serving_high;
-        low_6   <= serving_low;
+        info_6    <= info_5;
+        clean_6   <= clean_rows;
+        serving_6 <= serving_rows;
     end
 
     // -----------------------------------------------------------------------
@@ -234,11 +246,7 @@ module crsic_canceller (
         end
 
         for (a = 0; a < 8; a = a + 1) begin : g_scaled
-            // rnd(., 14) rounds half away from zero, so a negative product
-            // takes one less before the carry
-            wire signed [31:0] high    = {{12{high_6[20*a+19]}}, high_6[20*a +: 20]};
-            wire signed [31:0] low     = {{7{low_6[25*a+24]}}, low_6[25*a +: 25]};
-            wire signed [31:0] biased  = (high <<< 11) + (low <<< 1) + 32'sd8192 - {31'd0, high_6[20*a+19]};
+            wire [31:0]        biased  = serving_6[64*a +: 32] + serving_6[64*a + 32 +: 32];
             wire signed [17:0] rounded = biased[31:14];
 
             assign scaled[16*a +: 16] = (rounded > 18'sd32767) ? 16'h7fff :

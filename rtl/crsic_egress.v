@@ -18,7 +18,7 @@ module crsic_egress (
     input  wire [68:0]   status_word,
     output wire          queue_full,
 
-    output wire          skid_busy,
+    output reg           skid_busy,
     output wire          token_done,
 
     output reg           out_valid,
@@ -127,8 +127,6 @@ module crsic_egress (
         skid_1 <= beat;
     end
 
-    assign skid_busy = (skid_count != 2'd0);
-
     // -----------------------------------------------------------------------
     // Output register
     // -----------------------------------------------------------------------
@@ -143,15 +141,21 @@ module crsic_egress (
     assign skid_pop   = load & skid_busy;
     assign token_done = taken;
 
+    // The busy flag is a register of its own, so that the pipeline advance
+    // is one gate from flops and out_ready stays within the egress.
+    wire [1:0] skid_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+
     always @(posedge clk) begin
         if (!reset_n) begin
             out_valid  <= 1'b0;
             skid_count <= 2'd0;
+            skid_busy  <= 1'b0;
             skid_write <= 1'b0;
             skid_read  <= 1'b0;
         end else begin
             out_valid  <= stop_n & (load | (out_valid & ~out_ready));
-            skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+            skid_count <= skid_next;
+            skid_busy  <= (skid_next != 2'd0);
             skid_write <= skid_write ^ skid_push;
             skid_read  <= skid_read ^ skid_pop;
         end
@@ -174,6 +178,7 @@ module crsic_egress (
     always @(posedge clk) begin
         if (reset_n) begin
             assert (!(skid_push & (skid_count == 2'd2) & ~skid_pop));
+            assert (skid_busy == (skid_count != 2'd0));
             assert (!(status_sent & queue_full & ~status_in));
             assert (!(status_in & (queue_count == 3'd0)));
         end

@@ -40,24 +40,48 @@ module crsic_filter (
     output reg  [383:0]  filtered
 );
 
-    // rnd(x, k) of the specification is x >>> k plus this carry, which is
-    // the bit below the cut when x is positive or more bits below it are set
-    function round_up;
-        input [16:0] value;
-        input [2:0]  shift;
-        reg   [16:0] below;
-        reg   [4:0]  cut;
+    // The shifts are held one-hot, so that each shift is one level of
+    // and-or gates. rnd(x, k) of the specification is x >>> k plus a carry,
+    // the bit below the cut when x is positive or more bits below it are
+    // set. The carry goes in at an extra low bit of the sum.
+    function [7:0] onehot_of;
+        input [2:0] shift;
         begin
-            cut      = {2'd0, shift} - 5'd1;
-            below    = value & ((17'd1 << shift) - 17'd1);
-            round_up = (shift != 3'd0) & below[cut]
-                     & (~value[16] | ((below & ((17'd1 << cut) - 17'd1)) != 17'd0));
+            onehot_of = 8'd1 << shift;
+        end
+    endfunction
+
+    function [16:0] magnitude_step;
+        input [15:0] size;
+        input [7:0]  onehot;
+        integer      n;
+        begin
+            magnitude_step = {size, 1'b0} & {17{onehot[0]}};
+            for (n = 1; n < 8; n = n + 1) begin
+                magnitude_step = magnitude_step | ({size >> n, size[n-1]} & {17{onehot[n]}});
+            end
+        end
+    endfunction
+
+    function [17:0] signed_step;
+        input [16:0] value;
+        input [7:0]  onehot;
+        reg   [16:0] below;
+        integer      n;
+        begin
+            signed_step = {value, 1'b0} & {18{onehot[0]}};
+            for (n = 1; n < 8; n = n + 1) begin
+                below       = value & ((17'd1 << (n - 1)) - 17'd1);
+                signed_step = signed_step
+                            | ({$signed(value) >>> n, value[n-1] & (~value[16] | (below != 17'd0))} & {18{onehot[n]}});
+            end
         end
     endfunction
 
     genvar g;
     genvar j;
     genvar i;
+    genvar k;
 
     // Stage data registers are split in twelve groups, one per cell and
     // antenna, each with its own clock gate and its own copy of the select
@@ -156,7 +180,7 @@ module crsic_filter (
     wire         clk_first_0;
     wire         clk_first_1;
     wire         read = advance & valid_1 & ~info_1[0] & ~info_1[2];
-    wire [383:0] average;
+    wire [407:0] total;
 
     crsic_clock_gate u_gate_first_0 (
         .clk         (clk),
@@ -202,15 +226,13 @@ module crsic_filter (
                 first_1 <= est;
             end
 
-            // RB average; rnd(x, 1) adds the carry only to a positive sum
+            // RB sum. A first pilot is added to itself, so that its mean is
+            // its own estimate.
             for (i = 0; i < 2; i = i + 1) begin : g_part
                 wire [15:0] current = est[16*i +: 16];
-                wire [15:0] earlier = port ? first_1[16*i +: 16] : first_0[16*i +: 16];
-                wire [16:0] sum     = {current[15], current} + {earlier[15], earlier};
-                wire [16:0] above   = {current[15], current} + {earlier[15], earlier} + 17'd1;
-                wire [15:0] mean    = sum[16] ? sum[16:1] : above[16:1];
+                wire [15:0] earlier = first ? current : (port ? first_1[16*i +: 16] : first_0[16*i +: 16]);
 
-                assign average[32*g + 16*i +: 16] = first ? current : mean;
+                assign total[34*g + 17*i +: 17] = {current[15], current} + {earlier[15], earlier};
             end
         end
     endgenerate
@@ -218,15 +240,26 @@ module crsic_filter (
     // -----------------------------------------------------------------------
     // Stage 2: RB average and state read
     // -----------------------------------------------------------------------
-    reg  [383:0] average_2;
+    reg  [407:0] total_2;
+    wire [383:0] average;
 
     assign est_read     = {3{read}} & symbol_valid;
     assign res_read     = {3{read}} & symbol_valid;
     assign read_address = {info_1[9:3], info_1[1]};
 
     always @(posedge clk_info_2) begin
-        average_2 <= average;
+        total_2 <= total;
     end
+
+    // rnd(x, 1) adds the carry only to a positive sum
+    generate
+        for (k = 0; k < 24; k = k + 1) begin : g_average
+            wire [16:0] sum   = total_2[17*k +: 17];
+            wire [16:0] above = sum + 17'd1;
+
+            assign average[16*k +: 16] = sum[16] ? sum[16:1] : above[16:1];
+        end
+    endgenerate
 
     // Read data holds. The estimate lands in a hold per port, which the
     // second pilot of the RB uses as well. The residual, used again much
@@ -348,7 +381,7 @@ module crsic_filter (
             );
 
             always @(posedge clk_stage) begin
-                average_3  <= average_2[32*g +: 32];
+                average_3  <= average[32*g +: 32];
                 port       <= info_2[1];
                 cell_valid <= symbol_valid[g / 4];
             end
@@ -371,10 +404,10 @@ module crsic_filter (
     // Stage 4: estimate recursion
     // -----------------------------------------------------------------------
     // rnd(d, k) = sign(d) ((|d| >> k) + |d|[k-1]), so the recursion is one
-    // sum, with the negation of a negative step as complement and carry.
-    // The result lies between the stored estimate and the average, so it
-    // needs no saturation.
-    wire [383:0] distance_4;
+    // sum, with the negation of a negative step as complement and carry in
+    // at an extra low bit. The result lies between the stored estimate and
+    // the average, so it needs no saturation.
+    wire [191:0] upper_4;
     wire [383:0] recursion;
 
     generate
@@ -382,9 +415,8 @@ module crsic_filter (
             reg  [31:0] base_4;
             reg  [1:0]  sign_4;
             reg  [31:0] size_4;
-            reg  [2:0]  shift;
+            reg  [7:0]  shift;
             wire        clk_stage;
-            wire [3:0]  cut = {1'b0, shift} - 4'd1;
 
             crsic_clock_gate u_gate (
                 .clk         (clk),
@@ -397,19 +429,21 @@ module crsic_filter (
                 base_4 <= base[32*g +: 32];
                 sign_4 <= sign[2*g +: 2];
                 size_4 <= distance[32*g +: 32];
-                shift  <= est_shift;
+                shift  <= onehot_of(est_shift);
             end
 
             for (i = 0; i < 2; i = i + 1) begin : g_part
                 wire [15:0] prior = base_4[16*i +: 16];
                 wire [15:0] size  = size_4[16*i +: 16];
-                wire [15:0] part  = size >> shift;
-                wire        carry = (shift != 3'd0) & size[cut];
+                wire [16:0] step  = magnitude_step(size, shift);
+                wire [16:0] sum   = {prior, 1'b1} + (step ^ {17{sign_4[i]}});
 
-                assign recursion[32*g + 16*i +: 16] = prior + (part ^ {16{sign_4[i]}}) + {15'd0, carry ^ sign_4[i]};
+                assign recursion[32*g + 16*i +: 16] = sum[16:1];
             end
 
-            assign distance_4[32*g +: 32] = size_4;
+            if (g % 2 == 1) begin : g_upper
+                assign upper_4[16*g - 16 +: 32] = size_4;
+            end
         end
     endgenerate
 
@@ -427,11 +461,13 @@ module crsic_filter (
     // -----------------------------------------------------------------------
     // Residual recursion and write
     // -----------------------------------------------------------------------
-    // Second pilots take a side path of stages 5 to 8. Tokens are two stages
+    // Second pilots take a side path of stages 4 to 8. Tokens are two stages
     // apart, so one squarer set serves antennas 0 and 2 of all cells from
-    // stage 4 and antennas 1 and 3 from stage 5. Each squarer is a
-    // carry-save tree in two parts and a final sum, one stage each, and the
-    // distance to the stored residual is taken with the saturation.
+    // stage 4 and antennas 1 and 3 from stage 5. Its input register takes
+    // the first pair from the distance of stage 3 and the second pair from
+    // stage 4. Each squarer is a carry-save tree in two parts and a final
+    // sum, one stage each, and the final sum also takes the distance to the
+    // stored residual.
     function [991:0] carry_save;
         input [991:0] rows;
         input integer count;
@@ -473,13 +509,13 @@ module crsic_filter (
     wire         clk_second_7;
     wire         clk_second_8;
     wire         clk_lower;
+    wire         second_3 = advance & valid_3 & ~info_3[0] & info_3[2];
     wire         pilot_4  = valid_4 & ~info_4[0];
     wire         second_4 = info_4[2];
     wire         move_4   = advance & pilot_4 & second_4;
     wire         tick_a   = move_4 | (advance & second_valid_5);
     wire         tick_b   = advance & (second_valid_5 | second_valid_6);
     wire [101:0] step;
-    wire [191:0] res_base;
 
     always @(posedge clk) begin
         if (!reset_n) begin
@@ -496,7 +532,8 @@ module crsic_filter (
     end
 
     // Copies of the phase select the antenna pair of each squarer. A second
-    // pilot is at stage 4 and 6 in phase 0 and at stage 5 and 7 in phase 1.
+    // pilot is at stages 4 and 6 in phase 0 and at stages 3, 5 and 7 in
+    // phase 1.
     always @(posedge clk) begin
         if (!reset_n) begin
             half <= 6'd0;
@@ -562,35 +599,35 @@ module crsic_filter (
 
     generate
         for (j = 0; j < 6; j = j + 1) begin : g_square
-            wire        clk_upper;
-            wire        clk_part_a;
-            wire        clk_part_b;
-            wire        clk_result;
-            reg  [31:0] upper;
+            wire         clk_input;
+            wire         clk_part_a;
+            wire         clk_part_b;
+            wire         clk_result;
+            reg  [31:0]  square_in;
             reg  [159:0] part_a;
-            reg         high_a;
-            reg  [63:0] part_b;
-            reg         high_b;
-            reg         port_b;
-            reg         valid_b;
-            reg  [16:0] step_8;
-            reg  [16:0] lower_8;
-            reg  [31:0] prior_8;
-            reg  [2:0]  shift_8;
-            wire [31:0] square_in = half[j] ? upper : distance_4[64*j +: 32];
-            wire [15:0] real_part = square_in[15:0];
-            wire [15:0] imag_part = square_in[31:16];
+            reg          high_a;
+            reg  [63:0]  part_b;
+            reg          high_b;
+            reg          port_b;
+            reg          valid_b;
+            reg  [15:0]  prior_b;
+            reg  [16:0]  step_8;
+            reg  [16:0]  lower_8;
+            reg  [31:0]  prior_8;
+            reg  [7:0]   shift_8;
+            wire [15:0]  real_part = square_in[15:0];
+            wire [15:0]  imag_part = square_in[31:16];
             wire [991:0] rows;
 
-            crsic_clock_gate u_gate_upper (
+            crsic_clock_gate u_gate_input (
                 .clk         (clk),
-                .enable      (move_4),
+                .enable      (second_3 | move_4),
                 .test_enable (scan_en),
-                .gated_clk   (clk_upper)
+                .gated_clk   (clk_input)
             );
 
-            always @(posedge clk_upper) begin
-                upper <= distance_4[64*j + 32 +: 32];
+            always @(posedge clk_input) begin
+                square_in <= half[j] ? distance[64*j +: 32] : upper_4[32*j +: 32];
             end
 
             // x^2 as the sum of x[i] (1 + 4 (x >> (i + 1))) 2^(2i), with the
@@ -623,9 +660,11 @@ module crsic_filter (
                 high_a <= real_part[15] | imag_part[15];
             end
 
-            wire [991:0] level_6 = carry_save({832'd0, part_a}, 5);
-            wire [991:0] level_7 = carry_save(level_6, 4);
-            wire [991:0] level_8 = carry_save(level_7, 3);
+            wire [991:0] level_6  = carry_save({832'd0, part_a}, 5);
+            wire [991:0] level_7  = carry_save(level_6, 4);
+            wire [991:0] level_8  = carry_save(level_7, 3);
+            wire [31:0]  old_pair = port_b ? old_res_1[32*j +: 32] : old_res_0[32*j +: 32];
+            wire [31:0]  old_next = second_address_5[0] ? old_res_1[32*j +: 32] : old_res_0[32*j +: 32];
 
             crsic_clock_gate u_gate_part_b (
                 .clk         (clk),
@@ -639,18 +678,22 @@ module crsic_filter (
                 high_b  <= high_a;
                 port_b  <= second_address_5[0];
                 valid_b <= symbol_valid[j / 2];
+                prior_b <= half[j] ? old_next[15:0] : old_next[31:16];
             end
 
-            // stages 6 and 7: rnd(., 14) with saturation, and the distance
-            // to the stored residual, zero for a cell without valid state
+            // stages 6 and 7: rnd(., 14) with saturation, less the stored
+            // residual, zero for a cell without valid state. The distance is
+            // the sum less the residual at bit 14, or 65535 less the residual
+            // when the square saturates.
             wire [31:0] sum       = part_b[31:0] + part_b[63:32];
-            wire [15:0] squared   = (high_b | (sum[31:30] != 2'd0)) ? 16'hffff : sum[29:14];
-            wire [31:0] old_pair  = port_b ? old_res_1[32*j +: 32] : old_res_0[32*j +: 32];
-            wire [15:0] old_value = half[j] ? old_pair[31:16] : old_pair[15:0];
-            wire [16:0] delta     = {1'b0, squared} - {1'b0, old_value};
+            wire [31:0] minus     = ~{2'd0, prior_b, 14'd0};
+            wire [31:0] bits      = part_b[31:0] ^ part_b[63:32] ^ minus;
+            wire [31:0] carries   = ((part_b[31:0] & part_b[63:32]) | (part_b[31:0] & minus) | (part_b[63:32] & minus)) << 1;
+            wire [31:0] less      = bits + {carries[31:1], 1'b1};
+            wire        saturated = high_b | (sum[31:30] != 2'd0);
+            wire [16:0] delta     = saturated ? {1'b0, ~prior_b} : less[30:14];
 
-            assign step[17*j +: 17]      = valid_b ? delta : 17'd0;
-            assign res_base[32*j +: 32] = valid_b ? old_pair : 32'd0;
+            assign step[17*j +: 17] = valid_b ? delta : 17'd0;
 
             crsic_clock_gate u_gate_result (
                 .clk         (clk),
@@ -662,17 +705,18 @@ module crsic_filter (
             always @(posedge clk_result) begin
                 lower_8 <= lower_7[17*j +: 17];
                 step_8  <= step[17*j +: 17];
-                prior_8 <= res_base[32*j +: 32];
-                shift_8 <= res_shift;
+                prior_8 <= valid_b ? old_pair : 32'd0;
+                shift_8 <= onehot_of(res_shift);
             end
 
             // stage 8: residual recursion and write
             for (i = 0; i < 2; i = i + 1) begin : g_residual
-                wire        [15:0] prior = prior_8[16*i +: 16];
-                wire signed [16:0] change = (i == 0) ? lower_8 : step_8;
-                wire signed [16:0] moved  = change >>> shift_8;
+                wire [15:0] prior  = prior_8[16*i +: 16];
+                wire [16:0] change = (i == 0) ? lower_8 : step_8;
+                wire [17:0] moved  = signed_step(change, shift_8);
+                wire [16:0] result = {prior, 1'b1} + {moved[16:1], moved[0]};
 
-                assign res_post_data[32*j + 16*i +: 16] = prior + moved[15:0] + {15'd0, round_up(change, shift_8)};
+                assign res_post_data[32*j + 16*i +: 16] = result[16:1];
             end
         end
     endgenerate
@@ -700,6 +744,7 @@ module crsic_filter (
             assert (!(keep_3 & info_3[1] & second_busy_1));
             assert (!(valid_4 & second_valid_5));
             assert (half == {6{phase}});
+            assert (!(second_3 & ~phase));
             assert (!(move_4 & phase));
             assert (!(second_valid_5 & ~phase));
         end

@@ -33,7 +33,7 @@ module crsic_memory_control (
     input  wire [7:0]    res_post_address,
     input  wire [191:0]  res_post_data,
 
-    output wire          buffer_full,
+    output reg           buffer_full,
     output wire          buffers_empty,
 
     output wire [1:0]    tone_enable,
@@ -51,10 +51,25 @@ module crsic_memory_control (
 );
 
     wire [7:0] full;
+    wire [7:0] full_next;
     wire [7:0] empty;
 
-    assign buffer_full   = |full;
     assign buffers_empty = &empty;
+
+    // registered, so that the pipeline advance is one gate from flops
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            buffer_full <= 1'b0;
+        end else begin
+            buffer_full <= |full_next;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reset_n) begin
+            assert (buffer_full == |full);
+        end
+    end
 
     genvar i;
 
@@ -84,6 +99,7 @@ module crsic_memory_control (
                 .write_address (write_address),
                 .write_data    (write_data),
                 .full          (full[i]),
+                .full_next     (full_next[i]),
                 .empty         (empty[i])
             );
 
@@ -124,6 +140,7 @@ module crsic_memory_control (
                 .write_address (write_address),
                 .write_data    (write_data),
                 .full          (full[2+i]),
+                .full_next     (full_next[2+i]),
                 .empty         (empty[2+i])
             );
 
@@ -167,6 +184,7 @@ module crsic_memory_control (
                 .write_address (write_address),
                 .write_data    (write_data),
                 .full          (full[5+i]),
+                .full_next     (full_next[5+i]),
                 .empty         (empty[5+i])
             );
 

@@ -158,6 +158,9 @@ module crsic_window (
     reg        pick_port;
     reg  [7:0] pick_tone;
     reg  [1:0] pick_offset;
+    reg        slot_port;
+    reg  [7:0] slot_tone;
+    reg  [1:0] slot_offset;
 
     always @(*) begin
         if (second_pending) begin
@@ -183,6 +186,16 @@ module crsic_window (
         end
     end
 
+    // The choice is registered every cycle. Its inputs change only in slot
+    // cycles, and slots are never adjacent, so the register holds the
+    // choice of the current state in every slot, and the memory addresses
+    // of the slot start from it.
+    always @(posedge clk) begin
+        slot_port   <= pick_port;
+        slot_tone   <= pick_tone;
+        slot_offset <= pick_offset;
+    end
+
     // Whether the next slot emits a pilot is known a cycle ahead, so that
     // the memory reads of the slot start from a register.
     reg  pilot_ahead;
@@ -198,8 +211,8 @@ module crsic_window (
     end
 
     assign emit_pilot = slot & pilot_ahead;
-    assign emit_port  = pick_port;
-    assign emit_tone  = pick_tone;
+    assign emit_port  = slot_port;
+    assign emit_tone  = slot_tone;
     assign prev_read  = emit_pilot & prev_use;
 
     // -----------------------------------------------------------------------
@@ -231,9 +244,9 @@ module crsic_window (
     always @(posedge clk_chosen) begin
         chosen_status <= emit_status;
         chosen_error  <= emit_close0 | emit_close1;
-        chosen_port   <= pick_port;
-        chosen_tone   <= pick_tone;
-        chosen_offset <= pick_offset;
+        chosen_port   <= slot_port;
+        chosen_tone   <= slot_tone;
+        chosen_offset <= slot_offset;
     end
 
     // previous symbol's tone, read before the current tone is posted
@@ -254,7 +267,7 @@ module crsic_window (
         if (!reset_n) begin
             hold_port <= 1'b0;
         end else if (prev_read) begin
-            hold_port <= pick_port;
+            hold_port <= slot_port;
         end
     end
 
@@ -387,6 +400,7 @@ module crsic_window (
             assert (!(emit_normal & ~window_idle));
             assert (emit_pilot == (emit & ~emit_status));
             assert (!(emit & chosen_valid));
+            assert (!(emit & ({slot_port, slot_tone, slot_offset} != {pick_port, pick_tone, pick_offset})));
             assert (!((in_flight == 6'd63) & emit & ~token_done));
             assert (!((in_flight == 6'd0) & token_done & ~emit));
         end

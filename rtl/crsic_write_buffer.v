@@ -19,6 +19,7 @@ module crsic_write_buffer (
     output wire [7:0]    write_address,
     output wire [127:0]  write_data,
     output wire          full,
+    output wire          full_next,
     output wire          empty
 );
 
@@ -64,13 +65,17 @@ module crsic_write_buffer (
     assign write_address = read_pointer ? address_1 : address_0;
     assign write_data    = read_pointer ? data_1 : data_0;
 
+    wire [1:0] count_next = count + {1'b0, post} - {1'b0, write};
+
+    assign full_next = (count_next == 2'd2);
+
     always @(posedge clk) begin
         if (!reset_n) begin
             count         <= 2'd0;
             write_pointer <= 1'b0;
             read_pointer  <= 1'b0;
         end else begin
-            count         <= count + {1'b0, post} - {1'b0, write};
+            count         <= count_next;
             write_pointer <= write_pointer ^ post;
             read_pointer  <= read_pointer ^ write;
         end
