@@ -44,10 +44,12 @@ measured figure, with the run and commit that made it.
 ## Closed and open
 
 Closed, by `signoff run signoff/crsic.toml --only lock,design,bench,coverage,mutants`
-(SIGNOFF PARTIAL, every check run passes): the lock, design.json, all ten
-bench runs, coverage (99.5% of lines, 97.6% of branches) and mutants (29
-of 30 overall, 20 of 20 in control logic). The early sign-off checks (sdc,
-constrained, exceptions, taps) pass on run p1's global placement.
+on commit cf6982d (SIGNOFF PARTIAL, every check run passes): the lock,
+design.json, all ten bench runs, coverage (99.6% of lines, 98.0% of
+branches) and mutants (100% of the draw overall and in control logic). The
+early sign-off checks (sdc, constrained, exceptions, taps) pass on run p1's
+global placement. Commit cf6982d rebalances control stages after run p2 and
+has not been placed yet.
 
 Open:
 
