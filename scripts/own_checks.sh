@@ -17,6 +17,7 @@ mkdir -p "$OUT"
 # key            command
 checks=(
     "reset_x       scripts/reset_sim.sh"
+    "mutant_equiv  scripts/mutant_equiv.sh"
     "scan_shift    scripts/scan_shift.sh $RESULTS/6_final.odb"
     "vt_census     env ODB=$RESULTS/6_final.odb openroad -no_init -exit scripts/vt_census.tcl"
     "utilization   env FLOORPLAN_ODB=$RESULTS/2_floorplan.odb ROUTED_ODB=$RESULTS/6_final.odb openroad -no_init -exit scripts/utilization.tcl"
