@@ -101,7 +101,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(HOOK_DIR)/clock_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-export REPAIR_SETUP_PASSES ?= 0
+
+# Setup repair after the tree: in run r3 without it, 436 endpoints missed by
+# up to 193 ps, most behind unsized cells (a NOR2x1 with a 423 ps slew on
+# the stall into the clock-gate enables).
+export REPAIR_SETUP_PASSES ?= 50
 export REPAIR_HOLD_ROUNDS  ?= 3
 
 # Registers' mean clock arrival less this (ps) is the arrival aimed at on
@@ -114,16 +118,24 @@ export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 # ---------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route.tcl
 
-# After the present tree, setup misses by hundreds of picoseconds, and
-# repair after global routing would run for hours on it: it is skipped
-# until the tree meets timing.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair after global routing (slew, capacitance, setup and hold with the
+# routes' parasitics). It was skipped while the tree missed setup by
+# hundreds of picoseconds (runs r1 to r3); with setup repaired after the
+# tree (run r4) it has little left to do.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl
 
-# A router that has not converged by then will not: stop and read its
-# markers rather than spend hours on them.
-export DETAILED_ROUTE_END_ITERATION = 24
+# Each pass of the router takes about two hours on this block (run r1), so
+# the first full layout stops after the first pass and keeps its markers
+# for sign-off to count. Raise this once the markers fall.
+export DETAILED_ROUTE_END_ITERATION = 1
+export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/detail_route.tcl
+
+# The platform has no antenna diode (GRT-0246), so repair after detailed
+# routing could only route again, once per round.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The platform has no layout of its SRAMs: they stay empty in the GDS, and
 # sign-off treats them as black boxes.

@@ -1,11 +1,11 @@
 .. ===========================================================================
 .. r3.rst
-.. Placement of the RTL that run r1 called for
+.. Placement, tree and global route of the new solver and egress
 .. ===========================================================================
 
-==============================================
-Run r3: placement with the new solver and egress
-==============================================
+==================================================================
+Run r3: placement, tree and global route with new solver and egress
+==================================================================
 
 1 Setup
 =======
@@ -13,8 +13,10 @@ Run r3: placement with the new solver and egress
 The RTL of commit a2d62f8 (shorter solver stages, commit 25f5e69, and
 egress clock gates that open on the pipeline side alone) went through the
 flow of commit af71132 from synthesis to detailed placement with eight
-threads, beside run r1's detailed routing. It stopped after placement, by
-choice, to judge the RTL change there.
+threads, beside run r1's detailed routing, and stopped there to judge the
+RTL change. Its placement then went through the tree (setup repair still
+skipped, REPAIR_SETUP_PASSES = 0) and global routing with the layer
+capacities of flow/global_route.tcl. Run r4 continues from its placement.
 
 2 Results
 =========
@@ -47,10 +49,65 @@ The worst setup path now lies in the filter, not in the solver:
    Endpoint: u_filter.g_square[5].square_in[12]$_DFF_P_
                                      2.07   slack (MET)
 
-3 Not checked
+3 Clock tree
+============
+
+After the tree, 436 endpoints missed setup at the slow corner (r1: 1,390),
+by up to 193 ps, TNS -9.99 ns (r1: -45.5 ns). The solver change removed
+most of r1's misses. What is left came mostly from cells that no repair had
+sized since placement. The worst path is the stall from the egress into
+the clock-gate enables, through a NOR2x1 with a 423 ps slew:
+
+.. code-block:: text
+
+   Startpoint: u_egress.skid_busy$_SDFF_PN0_
+   Endpoint: u_solver.u_rhs_delay.u_gate_lanes.u_icg
+    12   23.9  154.3  118.7  988.8 ^ place24214/Y (BUFx2_ASAP7_75t_L)
+     8   36.0  422.7  220.0 1208.8 v _211694_/Y (NOR2x1_ASAP7_75t_R)
+                            1267.3 ^ u_solver.u_rhs_delay.u_gate_lanes.u_icg/CLK
+                             -62.1 library setup time
+                            -169.0 slack (VIOLATED)
+
+The gate is clocked 166 ps before the register that launches the stall,
+because the tree balances the gated registers behind it. The inputs
+rst_n and out_ready missed by 83 and 77 ps into in_ready and the window:
+their capturing registers are clocked 89 and 106 ps before the mean
+arrival that the port budgets count from. Setup repair after the tree
+(REPAIR_SETUP_PASSES = 50) follows from this, in run r4.
+
+Hold repair found 18,948 endpoints (TNS -146 ns) and cleared them in two
+calls with 21,755 and 7,584 buffers. Of these 29,339 buffers, 24,490 lead
+to a scan input (SI): the chains are stitched by location and cross the
+clock-gate domains, whose clocks differ by up to 300 ps.
+
+4 Global route
+==============
+
+The platform gives every layer a capacity reduction of 0.25. In run r1 that
+left 46% of M2 in use and the router's first pass put 33,500 of its
+55,694 markers on M2, while M5 to M7 carried 12% of the wire.
+flow/global_route.tcl now reduces M2 by 0.50, M3 by 0.35 and the upper
+layers by 0.15. Global routing needed three extra iterations and ended
+with no overflow.
+
+.. table:: Global route, runs r1 and r3
+
+   ========= ============== ============== ===================
+   Layer     r1 demand      r3 demand      r3 usage
+   ========= ============== ============== ===================
+   M2        684,176        508,817        51.0%
+   M3        786,099        680,361        38.5%
+   M4        429,746        543,601        29.9%
+   M5        127,232        190,345        10.2%
+   M6        148,507        157,020        11.8%
+   total     2,178,599      2,082,388      22.9%, no overflow
+   ========= ============== ============== ===================
+
+Setup at global route was -213.5 ps, TNS -22.6 ns, on the same gate
+enable path. The run stopped there, since run r4 carries the repair.
+
+5 Not checked
 =============
 
-The gain of the solver change shows mainly after the clock tree, where r1
-missed on 1,048 solver endpoints; r3 has no tree yet. The egress change
-acts only on the clock-gate enables, which ideal clocks do not time. No
-sign-off check was run on r3's databases.
+No sign-off check was run on r3's databases. Whether the new layer
+capacities cut the router's markers is known only from run r4.

@@ -9,10 +9,14 @@ design  = "design.json"
 # about 195,000 cells: the tools' time-outs are stretched
 patience = 3
 
+# the flow's variant; make's own is base
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/crsic/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/crsic/base/6_final.odb"
-gds   = "build/flow/results/asap7/crsic/base/6_final.gds"
+synth = "build/flow/results/asap7/crsic/$variant/1_2_yosys.v"
+odb   = "build/flow/results/asap7/crsic/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/crsic/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
