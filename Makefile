@@ -74,10 +74,13 @@ check:
 report:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 
+# picture of one stage's database, e.g. 'make image IMAGE_STAGE=6_final'
+IMAGE_STAGE ?= 3_place
+
 .PHONY: image
 image:
 	cd $(REPORTS) && QT_QPA_PLATFORM=offscreen \
-		LAYOUT_DB=$(RESULTS)/3_place.odb LAYOUT_IMAGE=$(REPORTS)/3_place.png \
+		LAYOUT_DB=$(RESULTS)/$(IMAGE_STAGE).odb LAYOUT_IMAGE=$(REPORTS)/$(IMAGE_STAGE).png \
 		openroad -no_init -exit $(CURDIR)/flow/layout_image.tcl
 
 .PHONY: clean-flow

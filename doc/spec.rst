@@ -390,19 +390,22 @@ meet timing.
 ===========
 
 The core is sized from the synthesized netlist so that standard cells and
-SRAMs fill 54% of it, at 1.4:1. Run p2 gives the derivation below.
+SRAMs fill 54% of it, at 1.4:1. The frozen RTL (commit a2d62f8, run r3)
+gives the derivation below.
 
-.. table:: Core size (run p2)
+.. table:: Core size (run r3)
 
    ========================== ====================================
    Quantity                   Value
    ========================== ====================================
-   synthesized cell area      27,569 um2
-   SRAM area                  9,129 um2 (five 16.72 x 84, three
+   synthesized cell area      27,934.6 um2
+   SRAM area                  9,129.1 um2 (five 16.72 x 84, three
                               16.72 x 42 um)
-   core area                  (27,569 + 9,129) / 0.54 = 67,959 um2
-   core                       308.826 x 220.590 um (817 rows), 53.9%
-   die                        312.606 x 223.290 um
+   core area                  (27,934.6 + 9,129.1) / 0.54
+                              = 68,636 um2
+   core                       310.338 x 221.670 um (821 rows,
+                              5,747 sites), 68,792.6 um2, 53.9%
+   die                        314.118 x 224.370 um (1.400:1)
    ========================== ====================================
 
 The SRAMs stand upright (R0 or MY), because their pins lie on one vertical

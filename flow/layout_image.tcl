@@ -1,6 +1,6 @@
 # ===========================================================================
 # layout_image.tcl
-# Picture of a placed database
+# Picture of a placed or routed database
 # ===========================================================================
 
 # Without a window, save_image works only inside gui::show.
