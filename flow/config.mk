@@ -127,9 +127,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl
 
-# Each pass of the router takes about two hours on this block (run r1), so
-# the first full layout stops after the first pass and keeps its markers
-# for sign-off to count. Raise this once the markers fall.
+# A pass of the router takes one to two hours on this block (runs r1 and
+# r4), so the first full layout stops after the first pass and keeps its
+# markers for sign-off to count. Raise this once the markers fall.
 export DETAILED_ROUTE_END_ITERATION = 1
 export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/detail_route.tcl
 

@@ -3,7 +3,8 @@
 # Router threads
 # ===========================================================================
 
-# The router's first pass took 2 h 6 min at 8 threads and peaked at 47 GB
-# (run r1), most of it held after the pass. It runs alone, so it gets 12 of
-# the 15 cores. Beyond 48 GB of memory the machine needs swap.
-set_thread_count 12
+# The router's memory grows with its threads. At 8 threads its first pass
+# peaked at 47.1 GB and needed swap (run r1, 2 h 6 min). At 12 it held
+# 47.4 GB at 70% of the pass and then swapped until the cores stood idle
+# (run r4, stopped). Six threads are meant to keep it inside 48 GB.
+set_thread_count 6

@@ -24,13 +24,17 @@ each run is the .rst file of its name, with its layout picture.
    p2    placement    +0.04      0         not run    not run    not run  199.2k 39,505
    r1    route, it. 0 -152.4     -92.5     -161.2     0          55,694   227.9k 42,566
    r2    clock tree   -130.7     -44.3     -100.9     not run    not run  225.6k 42,142
-   r3    placement    +2.1       0         not run    not run    not run  195.6k 39,291
+   r3    global route -213.5     -22.6     +6.4       0          not run  223.5k not run
+   r4    route, 70%   -1.8       -0.004    -2.0       0          16,915   233.7k 42,905
    ===== ============ ========== ========= ========== ========== ======== ===== ===========
 
 Cells are the placed standard cells without taps and fill. Area is the
-flow's design area (standard cells and macros); for r2 and r3 it is the
-cell area of the Vt census (no taps) and the SRAMs. The figures of r1 and r2 after
-the tree are the flow's, with placement parasitics before routing and
-extracted ones after it. r1 was stopped in detailed routing: its setup
-figures are from global routing, its hold figure from the tree, and its
-DRC count the router's markers after the first iteration.
+flow's design area (standard cells and macros); for r2 and r4 it is the
+cell area of the Vt census (no taps) and the SRAMs. The figures after the
+tree are the flow's, with placement parasitics before routing and
+global-route parasitics at global routing. r1 and r4 were stopped in
+detailed routing: their setup figures are from global routing, and their
+DRC counts are the router's markers, after the first pass (r1) or at 70%
+of it (r4). Hold is from the tree for r1 to r3 and from global routing for
+r4. r3's cell count after the tree is the detailed placer's count less the
+taps; its placed figures were +2.1 ps, 195.6k cells and 39,291 um2.

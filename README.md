@@ -16,83 +16,101 @@ symbols, subtracts the interferers' reconstructed pilots and sends the
 cleaned serving pilot with the serving estimate. The chip carries four
 copies.
 
-![Placed layout, run r1](runs/r1_place.png)
+![Run r4 after global routing](runs/r4_grt.png)
 
-The block is **not signed off**. The RTL is complete at full size and
-matches the bit-exact model on every bench case. Run r1 took it through
-synthesis, placement, the clock tree and global routing, and was stopped
-in detailed routing after the router's first iteration (runs/r1.rst). No
-routed database, GDS or whole sign-off run exists yet.
+The block is **not signed off**, and no routed database, GDS or whole
+sign-off run exists yet. The RTL is frozen (below). Run r4 took it through
+the clock tree and global routing with timing met within 2 ps at the slow
+corner and no overflow (runs/r4.rst). Its detailed routing ran out of
+memory at 12 router threads and was stopped; the router now runs at six.
+The figures below come from runs r3 and r4 (flow commit 484e510, RTL
+a2d62f8) unless a row names another run.
+
+## RTL freeze
+
+The RTL of commit a2d62f8 is frozen. Later changes to rtl/ come as ECOs:
+a patch in eco/ that make applies to a copy, with a script on the frozen
+database and a sign-off configuration of their own. The outline comes
+from run r3's synthesis of this RTL at 54% utilization and 1.4:1 (doc/spec.rst
+section 7):
+
+| Item | Value |
+|---|---|
+| die | 314.118 x 224.370 um (1.400:1), 70,478 um2 |
+| core | 310.338 x 221.670 um, 68,792.6 um2 |
+| utilization at floorplan | 53.9% (27,934.6 um2 of cells, 9,129.1 um2 of SRAM) |
+
+The last RTL changes before the freeze came from run r1's reports: shorter
+stages from the pivot chain to the lanes (commit 25f5e69), because 1,048 of
+r1's 1,390 setup misses after the tree lay in the solver, and egress clock
+gates that open on the pipeline side alone (commit a2d62f8), because
+their enables, which waited for out_ready, missed by up to 131 ps. On the
+frozen RTL, `signoff run --only lock,design,bench,coverage,mutants` passes
+with 99.6% of lines and 98.0% of branches covered (at least 90% of each
+from freeze on, in CI) and mutants caught 29 of 30 and 20 of 20. The one
+survivor is equivalent: scripts/mutant_equiv.sh proves it
+(MUTANT-EQUIV PASS).
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run and commit that made it. Timing figures are
-the flow's own, at the slow corner with 5% OCV, not sign-off's.
+measured figure, with the run that made it. Timing figures are the
+flow's own, at the slow corner with 5% OCV and global-route parasitics,
+not sign-off's.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | -152.4 ps, TNS -92.5 ns, at global route | run r1, RTL cf6982d |
-| Hold at SS and FF | slack >= 0 | -161 ps after the tree (r1); -100.9 ps in r2; 0 after a second repair call on r2's database | runs r1, r2 |
-| Latency, last tone to cleaned pilot | <= 64 cycles | 55 | bench workload, RTL cf6982d |
-| Pilot interval, source always valid | <= 3 cycles | 2.12 | bench workload, RTL cf6982d |
-| SLVT share of cells | <= 32% | 7.6% after the tree | run r2 (scripts/vt_census.tcl) |
-| RVT share after recovery | >= 30% | 69.9% after the tree, no recovery run | run r2 |
-| Outline | 1.4:1, 54% at floorplan | die 312.228 x 223.020 um (1.400), 53.9% at floorplan | run r1 |
-| Signal layers | M1 to M7 | M2 to M7 in global routing, 0 overflow | run r1 |
+| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | -1.8 ps, TNS -3.7 ps, at global route | run r4 |
+| Hold at SS and FF | slack >= 0 | -1.95 ps at global route (rst_n into u_reset.port_reset_n, 10 ps margin asked) | run r4 |
+| Latency, last tone to cleaned pilot | <= 64 cycles | 55 | bench workload, RTL a2d62f8 |
+| Pilot interval, source always valid | <= 3 cycles | 2.12 | bench workload, RTL a2d62f8 |
+| SLVT share of cells | <= 32% | 8.0% at global route | run r4 (scripts/vt_census.tcl) |
+| RVT share after recovery | >= 30% | 71.5% at global route, no recovery run | run r4 |
+| Outline | 1.4:1, 54% at floorplan | die 314.118 x 224.370 um (1.400), 53.9% at floorplan | run r3 |
+| Signal layers | M1 to M7 | M2 to M7 in global routing, 0 overflow | run r4 |
 | Static IR drop per rail | <= 3% | not run | |
-| Planned size | 50,000 cells (limit 150,000) | 183,700 without buffers and ties (194,850 synthesized) | run r1, RTL cf6982d |
+| Planned size | 50,000 cells (limit 150,000) | 183,700 without buffers and ties (194,850 synthesized) in r1; 198,079 synthesized in r3 | runs r1, r3 |
 
 ## Closed and open
 
 Closed:
 
 * `signoff run signoff/crsic.toml --only lock,design,bench,coverage,mutants`
-  on the RTL of cf6982d, which run r1 was made from: all ten bench runs,
-  coverage 99.6% of lines and 98.0% of branches, mutants 100% of the
-  draw. design, bench, coverage and mutants pass again on the RTL of
-  a2d62f8 (see the last item under Open).
-  gatesim on the synthesized netlist of run r1 passes all ten runs from
-  every start.
+  on the frozen RTL (see RTL freeze). gatesim passed all ten runs from
+  every start on run r1's synthesized netlist; it has not run on the
+  frozen RTL's netlist.
+* `signoff run --early` on run r4's global-route database (lock,
+  placement and the constraints' checks; see runs/r4.rst).
 * On run r1's databases, by `signoff run` with --only: structure and
   equiv on the tree database, and placement, macros and crossings on the
   global route database.
 * The project's own checks: the four-state reset simulation
-  (scripts/reset_sim.sh, RESET-X PASS), the scan shift simulation through
-  all 16 chains of the placed netlist (SCAN-SHIFT PASS), the Vt census
-  after the tree and the utilization at floorplan (PASS), and the
-  floorplan check on the placed database (PASS).
+  (scripts/reset_sim.sh, RESET-X PASS), the mutant proof
+  (scripts/mutant_equiv.sh), the scan shift simulation through all 16
+  chains of run r1's placed netlist (SCAN-SHIFT PASS), and the floorplan
+  check on the placed database (PASS). On run r4's global-route database,
+  the Vt census (SLVT 8.0%, RVT 71.5% of cells) and the clock report
+  (port registers -44.0 to +44.8 ps around the mean at the slow corner,
+  within 5% of the period) pass; both read the routed database in
+  scripts/own_checks.sh.
 
 Open:
 
-* Setup. After the tree, 1,390 data endpoints miss (TNS -43.4 ns in r2),
-  1,048 of them in the solver, on paths from the pivot chain to the lanes
-  (-152 ps at global route), and 18 clock-gate enables, the worst the
-  egress gates that wait for out_ready (-131 ps). Setup repair after the
-  tree was skipped in r1 and r2 (runs/r1.rst).
-* Hold. The tree's hold repair stops after one visit of each endpoint;
-  it is now called again while it improves (commit af71132), which on
-  r2's database cleared every hold miss. Not yet in a routed run.
-* The spread of the port registers around the mean clock arrival: -57 to
-  +49 ps at the slow corner after the tree (scripts/clock_report.tcl),
-  against 5% of the period.
 * Detailed routing, fill, GDS, the hand-off views of a routed database,
   and the whole sign-off run in both modes at SS, TT and FF with IR drop,
-  DRC and LVS. The router's first iteration on r1 took 2 h 6 min at eight
-  threads, peaked at 47.1 GB and left 55,694 markers.
+  DRC and LVS. In run r4 the router's first pass held 47.4 GB at 70% with
+  16,915 markers (run r1 at that point: 21,381) and then swapped until its
+  cores stood idle; it was stopped. flow/detail_route.tcl now gives it six
+  threads.
+* Hold: rst_n into u_reset.port_reset_n misses by 1.95 ps at global route
+  (RSZ-0064).
+* Scan stitching: 24,490 of run r3's 29,339 hold buffers lie on scan
+  inputs, because the chains are stitched by location across clock-gate
+  domains whose clocks differ by up to 300 ps.
 * The cell count, about four times the planned 50,000 (signoff/pending).
 * The project's scan shift simulation, Vt census, utilization and clock
   report read the routed database, which does not exist yet; each stands
   in signoff/pending with its last figure.
-* RTL freeze is not declared. Run r1 called for two RTL changes, now
-  committed: shorter stages from the pivot chain to the lanes (commit
-  25f5e69) and egress clock gates that open on the pipeline side alone,
-  with out_ready selecting the data (commit a2d62f8). On that RTL, bench,
-  coverage (99.6% of lines, 98.0% of branches) and mutants (29 of 30, 20
-  of 20 in control) pass, with latency 55 and pilot interval 2.12. Run r3
-  placed it: +2.1 ps worst setup slack with ideal clocks (r1: -2.9 ps),
-  the worst path now in the filter. The freeze follows a routed run on
-  it.
 
 ## Layout of the repository
 
@@ -135,5 +153,6 @@ floorplan`, `make place`, `make cts`, `make grt`, `make route` and `make
 finish` run the flow by stage into build/flow, and `make cases` writes
 the bench cases again.
 
-Detailed routing of the whole block at eight threads used more than 45 GB
-of memory in run r1: on a 48 GB machine, swap was added for it.
+Detailed routing needs the most memory: the router's first pass peaked at
+47.1 GB at eight threads in run r1, with swap added on a 48 GB machine, and
+outgrew 47 GB at 12 threads in run r4. flow/detail_route.tcl sets six.
