@@ -74,7 +74,33 @@ The congestion report after repair:
    Total          9103259       2082444           22.88%             0 /  0 /  0
 
 Pin access took 28.5 minutes, repair 38 minutes and the whole stage
-1 h 39 min.
+1 h 39 min. The worst setup path at global route lies in the filter:
+
+.. code-block:: text
+
+   Startpoint: u_filter.g_square[5].part_b[45]$_DFF_P_
+   Endpoint: u_filter.lower_7[101]$_DFF_P_
+                                  1357.25   data required time
+                                 -1359.07   data arrival time
+                                    -1.82   slack (VIOLATED)
+
+The Vt census of the global-route database (scripts/vt_census.tcl, taps
+left out):
+
+.. code-block:: text
+
+   Vt         cells    share     area um2    share
+   LVT        48044    20.6%      13631.7    40.4%
+   RVT       167074    71.5%      17749.1    52.5%
+   SLVT       18596     8.0%       2395.3     7.1%
+   total     233714               33776.2
+
+The clock report on the same database (scripts/clock_report.tcl,
+placement parasitics) gives a register insertion delay of 430.8 to 561.2
+ps, mean 493.4 ps, at the slow corner, the SRAM clocks 35 to 46 ps
+before that mean, and the 431 registers on port paths -44.0 to +44.8 ps
+around it, inside 5% of the period. `signoff run --early` on this
+database passes lock, placement, sdc, constrained and exceptions.
 
 4 Detailed route, stopped
 =========================
