@@ -3,8 +3,9 @@
 # Router threads
 # ===========================================================================
 
-# The router's memory grows with its threads. At 8 threads its first pass
-# peaked at 47.1 GB and needed swap (run r1, 2 h 6 min). At 12 it held
-# 47.4 GB at 70% of the pass and then swapped until the cores stood idle
-# (run r4, stopped). Six threads are meant to keep it inside 48 GB.
-set_thread_count 6
+# The router's memory follows its progress through the first pass, not its
+# threads: 21.7 and 40.0 GB at 10 and 20% of the pass with six threads,
+# 22.9 and 41.3 GB with twelve (run r4). Eight threads finished run r1's
+# pass at a peak of 47.1 GB, with swap on a 48 GB machine. Run r4 at twelve
+# outgrew memory and swap after 70% of the pass and was stopped.
+set_thread_count 8

@@ -131,9 +131,23 @@ capacities) had 21,381 markers against r4's 16,915, so the M2 relief
 cuts the markers by about a fifth so far. Run r1 finished the pass at
 eight threads with a peak of 47.1 GB and swap.
 
-The router now runs at six threads (flow/detail_route.tcl). A pass will
-take longer, about two and a half hours at the rate of r1, but should stay
-inside the memory.
+The pass was then started again at six threads, to see whether fewer
+threads hold less memory. They do not:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:08:22, memory = 21652.89 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:18:31, memory = 40030.77 (MB).
+
+The memory follows the router's progress through the pass, with the
+steepest growth in its first fifth and again after 70%. Where in the die
+those parts lie, and what the router keeps there, was not found. The
+second start was stopped at 21% (pin access had taken 37 minutes beside
+another run). flow/detail_route.tcl now sets eight threads, the count at
+which run r1 finished the pass with swap.
 
 .. table:: Detailed route, first pass, runs r1 and r4
 
@@ -145,6 +159,8 @@ inside the memory.
                                                 upper 0.15
    pin access                   24 min 42 s     28 min 57 s
    markers at 70% of the pass   21,381          16,915
+   memory at 20% of the pass    not logged      41.3 GB (40.0 GB at
+                                                six threads)
    memory at 70% of the pass    not logged      47.4 GB, then swap
    end of the pass              2 h 6 min,      stopped at 52 min
                                 55,694 markers

@@ -21,8 +21,9 @@ copies.
 The block is **not signed off**, and no routed database, GDS or whole
 sign-off run exists yet. The RTL is frozen (below). Run r4 took it through
 the clock tree and global routing with timing met within 2 ps at the slow
-corner and no overflow (runs/r4.rst). Its detailed routing ran out of
-memory at 12 router threads and was stopped; the router now runs at six.
+corner and no overflow (runs/r4.rst). Its detailed routing outgrew the
+memory at 12 router threads and was stopped. A second start at six
+threads held the same memory and was stopped at 21% of the first pass.
 The figures below come from runs r3 and r4 (flow commit 484e510, RTL
 a2d62f8) unless a row names another run.
 
@@ -100,8 +101,11 @@ Open:
   and the whole sign-off run in both modes at SS, TT and FF with IR drop,
   DRC and LVS. In run r4 the router's first pass held 47.4 GB at 70% with
   16,915 markers (run r1 at that point: 21,381) and then swapped until its
-  cores stood idle; it was stopped. flow/detail_route.tcl now gives it six
-  threads.
+  cores stood idle; it was stopped. Started again at six threads, it held
+  the same memory at 10% and 20% of the pass (21.7 and 40.0 GB), so the
+  growth follows the pass, not the threads; its cause was not found.
+  flow/detail_route.tcl sets eight threads, at which run r1 finished the
+  pass with swap.
 * Hold: rst_n into u_reset.port_reset_n misses by 1.95 ps at global route
   (RSZ-0064).
 * Scan stitching: 24,490 of run r3's 29,339 hold buffers lie on scan
@@ -155,4 +159,5 @@ the bench cases again.
 
 Detailed routing needs the most memory: the router's first pass peaked at
 47.1 GB at eight threads in run r1, with swap added on a 48 GB machine, and
-outgrew 47 GB at 12 threads in run r4. flow/detail_route.tcl sets six.
+outgrew 47 GB and 23 GB of swap after 70% of the pass in run r4. The
+memory does not shrink with fewer threads (runs/r4.rst).
