@@ -131,7 +131,13 @@ export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl
 # r4), so the first full layout stops after the first pass and keeps its
 # markers for sign-off to count. Raise this once the markers fall.
 export DETAILED_ROUTE_END_ITERATION = 1
-export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/detail_route.tcl
+
+# The router runs at NUM_CORES (8) threads. Its memory follows its progress
+# through the first pass, not its threads: 21.7 and 40.0 GB at 10 and 20%
+# of the pass with six threads, 22.9 and 41.3 GB with twelve (run r4).
+# Eight threads finished run r1's pass at a peak of 47.1 GB, with swap on a
+# 48 GB machine. Run r4 at twelve outgrew memory and swap after 70% of the
+# pass and was stopped.
 
 # The platform has no antenna diode (GRT-0246), so repair after detailed
 # routing could only route again, once per round.

@@ -146,7 +146,7 @@ The memory follows the router's progress through the pass, with the
 steepest growth in its first fifth and again after 70%. Where in the die
 those parts lie, and what the router keeps there, was not found. The
 second start was stopped at 21% (pin access had taken 37 minutes beside
-another run). flow/detail_route.tcl now sets eight threads, the count at
+another run). The router now runs at the flow's eight threads again, the count at
 which run r1 finished the pass with swap.
 
 .. table:: Detailed route, first pass, runs r1 and r4

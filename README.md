@@ -104,8 +104,8 @@ Open:
   cores stood idle; it was stopped. Started again at six threads, it held
   the same memory at 10% and 20% of the pass (21.7 and 40.0 GB), so the
   growth follows the pass, not the threads; its cause was not found.
-  flow/detail_route.tcl sets eight threads, at which run r1 finished the
-  pass with swap.
+  The router runs at the flow's eight threads again, at which run r1
+  finished the pass with swap.
 * Hold: rst_n into u_reset.port_reset_n misses by 1.95 ps at global route
   (RSZ-0064).
 * Scan stitching: 24,490 of run r3's 29,339 hold buffers lie on scan
