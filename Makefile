@@ -96,7 +96,7 @@ clean-flow:
 # check. Each step stops the target when it fails. The floorplan check
 # reads the legalized database, because cells of a global placement still
 # lie in the macro halos.
-SIGNOFF  = signoff run signoff/crsic.toml -j $(NUM_CORES)
+SIGNOFF  = signoff run signoff/crsic.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES)
 PLACED   = $(RESULTS)/3_place.odb
 
 .PHONY: test model-test cases function early
@@ -131,10 +131,10 @@ early:
 signoff: all
 	status=0; \
 	$(SIGNOFF) --out build/signoff/full || status=1; \
-	scripts/own_checks.sh || status=1; \
+	RESULTS=$(RESULTS) scripts/own_checks.sh || status=1; \
 	exit $$status
 
 own-checks:
-	scripts/own_checks.sh
+	RESULTS=$(RESULTS) scripts/own_checks.sh
 
 include flow/views.mk
