@@ -127,17 +127,17 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl
 
-# A pass of the router takes one to two hours on this block (runs r1 and
-# r4), so the first full layout stops after the first pass and keeps its
-# markers for sign-off to count. Raise this once the markers fall.
+# A pass of the router takes two to three hours on this block (run r5),
+# so the first full layout stops early and keeps its markers for sign-off
+# to count. The router counts the end iteration in, so 1 gives two passes.
 export DETAILED_ROUTE_END_ITERATION = 1
 
-# The router runs at NUM_CORES (8) threads. Its memory follows its progress
-# through the first pass, not its threads: 21.7 and 40.0 GB at 10 and 20%
-# of the pass with six threads, 22.9 and 41.3 GB with twelve (run r4).
-# Eight threads finished run r1's pass at a peak of 47.1 GB, with swap on a
-# 48 GB machine. Run r4 at twelve outgrew memory and swap after 70% of the
-# pass and was stopped.
+# The router runs at NUM_CORES (8) threads. It keeps every clip of a batch
+# (up to 1,024 of the pass's 4,500) until the batch ends, so its memory
+# follows the batch, not the threads: 22 GB at 10% and 40 GB at 20% of the
+# first pass at six, eight and twelve threads, and the same with jemalloc
+# or a fixed glibc mmap threshold (runs r4, r5). On this 48 GB machine the
+# pass peaks at 47.8 GB and needs about 20 GB of swap.
 
 # The platform has no antenna diode (GRT-0246), so repair after detailed
 # routing could only route again, once per round.

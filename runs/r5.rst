@@ -1,0 +1,117 @@
+.. ===========================================================================
+.. r5.rst
+.. Detailed route of run r4's global-route database
+.. ===========================================================================
+
+=================================================
+Run r5: detailed route of the frozen RTL's layout
+=================================================
+
+1 Setup
+=======
+
+Run r5 routes run r4's global-route database (RTL a2d62f8, flow of commit
+484e510, kept in the flow variant r4) with the router at the flow's eight
+threads and DETAILED_ROUTE_END_ITERATION = 1, which in this OpenROAD
+version runs the router's iterations 0 and 1. A second start of the same
+database at six threads, with jemalloc preloaded, ran beside it until the
+first pass reached 10% and was then stopped (section 2).
+
+2 Router memory
+===============
+
+The router builds all clips of a pass at once and routes them in batches
+of up to 1,024 (OpenROAD's FlexDR, optimizationFlow and
+processWorkersBatch). A clip keeps its results until the whole batch has
+been written back, so the memory of a pass follows the size of a batch
+and not the number of threads. The first pass of this block has about
+4,500 clips of 7 by 7 global-route cells (0.57 um each), so its first
+batch holds about 23% of the pass. The log shows exactly that: no marker
+is counted until the first batch ends, between 20% and 30%, and the
+memory reached at 20% is not exceeded by much afterwards:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:05:15, memory = 22066.79 (MB).
+       Completing 20% with 0 violations.
+       elapsed time = 00:11:48, memory = 40424.92 (MB).
+       Completing 30% with 8554 violations.
+       elapsed time = 00:17:15, memory = 40675.35 (MB).
+       Completing 70% with 16915 violations.
+       elapsed time = 00:59:41, memory = 47469.15 (MB).
+       Completing 100% with 27584 violations.
+       elapsed time = 01:52:43, memory = 44778.39 (MB).
+   [INFO DRT-0267] cpu time = 13:25:50, elapsed time = 01:53:01,
+                   memory = 45366.37 (MB), peak = 47771.45 (MB)
+
+Neither allocator changed it. The six-thread start with jemalloc held
+20.5 GB at 10% of the pass, and this run with glibc's mmap threshold
+fixed at 128 kB (MALLOC_MMAP_THRESHOLD_ and MALLOC_TRIM_THRESHOLD_) held
+22.1 GB, against 21.7 GB (six threads) and 22.9 GB (twelve threads) with
+the default allocator in run r4. Neither setting is kept. With 40 GB of
+swap the pass ran at 790% CPU throughout and used about 20 GB of swap
+from 60% on; run r4's stall after 70% at twelve threads was most likely
+the single-threaded write-back of a batch swapping its clips in, and was
+stopped too early to tell.
+
+.. table:: Detailed route, first pass, runs r1, r4 and r5
+
+   ============================ =============== =============== ===============
+   Item                         r1              r4              r5
+   ============================ =============== =============== ===============
+   threads                      8               12              8
+   layer capacities             platform, 0.25  M2 0.50, M3     as r4
+                                                0.35, upper
+                                                0.15
+   pin access                   24 min 42 s     28 min 57 s     32 min 45 s
+   markers at 70% of the pass   21,381          16,915          16,915
+   end of the first pass        2 h 6 min,      stopped at      1 h 53 min,
+                                55,694 markers  52 min          48,269 markers
+   peak memory                  47.1 GB         47.4 GB, then   47.8 GB
+                                                stopped
+   ============================ =============== =============== ===============
+
+The markers after the first pass, by type and layer:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    603      0    392      0     53      0      3      0
+   EOL                  0      0   1629      0    307      0    239      0     18      0      3      0      0
+   Metal Spacing      626      0    962      0   2825      0    845      0    189      0     32      0      0
+   Recheck             63      0  11346      0   7114      0   1857      0    260      0     45      0      0
+   Short                0      2   3617    123    773     32    824     73    191     23    125      1      1
+   eolKeepOut           0      0  10749      0   1060      0   1150      0     81      0     30      0      3
+
+Most markers lie on M2 (28,303 of 48,269), where the cells' pins are
+reached, and 20,685 are rechecks that the next pass settles.
+
+3 Second pass
+=============
+
+The second pass (iteration 1) routes again only the clips that hold
+markers. It took the count from 48,269 down as follows, slower than the
+first pass because each batch's write-back swapped its clips in:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 30% with 34709 violations.
+       elapsed time = 00:47:26, memory = 44556.77 (MB).
+       Completing 50% with 24860 violations.
+       elapsed time = 01:29:24, memory = 42763.03 (MB).
+       Completing 80% with 12823 violations.
+       elapsed time = 02:22:19, memory = 41307.03 (MB).
+       Completing 90% with 12823 violations.
+       elapsed time = 02:42:12, memory = 41261.91 (MB).
+
+4 Not run
+=========
+
+Fill, the final report, GDS, the hand-off views and every sign-off check
+of the routed layout were not reached in this run's session, and no
+timing of the routed wires was taken. The setup and hold figures of the
+runs table are r4's at global routing. The markers above are the
+router's own count, not the DRC deck's.

@@ -18,14 +18,16 @@ copies.
 
 ![Run r4 after global routing](runs/r4_grt.png)
 
-The block is **not signed off**, and no routed database, GDS or whole
-sign-off run exists yet. The RTL is frozen (below). Run r4 took it through
-the clock tree and global routing with timing met within 2 ps at the slow
-corner and no overflow (runs/r4.rst). Its detailed routing outgrew the
-memory at 12 router threads and was stopped. A second start at six
-threads held the same memory and was stopped at 21% of the first pass.
-The figures below come from runs r3 and r4 (flow commit 484e510, RTL
-a2d62f8) unless a row names another run.
+The block is **not signed off**, and no GDS or whole sign-off run exists
+yet. The RTL is frozen (below). Run r4 took it through the clock tree and
+global routing with timing met within 2 ps at the slow corner and no
+overflow (runs/r4.rst). Run r5 then routed r4's global-route database in
+two passes of the detailed router, using 20 GB of swap: the first pass
+left 48,269 markers and the second brought them to 12,823 at 90% of its
+clips (runs/r5.rst). Fill, the final report, GDS, the hand-off views and
+sign-off of the routed layout have not been run. The figures below come
+from runs r3 to r5 (flow commit 484e510, RTL a2d62f8) unless a row names
+another run.
 
 ## RTL freeze
 
@@ -97,15 +99,11 @@ Closed:
 
 Open:
 
-* Detailed routing, fill, GDS, the hand-off views of a routed database,
+* Fill, the final report, GDS, the hand-off views of a routed database,
   and the whole sign-off run in both modes at SS, TT and FF with IR drop,
-  DRC and LVS. In run r4 the router's first pass held 47.4 GB at 70% with
-  16,915 markers (run r1 at that point: 21,381) and then swapped until its
-  cores stood idle; it was stopped. Started again at six threads, it held
-  the same memory at 10% and 20% of the pass (21.7 and 40.0 GB), so the
-  growth follows the pass, not the threads; its cause was not found.
-  The router runs at the flow's eight threads again, at which run r1
-  finished the pass with swap.
+  DRC and LVS. Run r5's router needed 4 h 40 min for its two passes on
+  eight threads, 20 GB of swap beside the machine's 47 GB, and left
+  12,823 markers at 90% of its second pass (runs/r5.rst).
 * Hold: rst_n into u_reset.port_reset_n misses by 1.95 ps at global route
   (RSZ-0064).
 * Scan stitching: 24,490 of run r3's 29,339 hold buffers lie on scan
@@ -113,7 +111,7 @@ Open:
   domains whose clocks differ by up to 300 ps.
 * The cell count, about four times the planned 50,000 (signoff/pending).
 * The project's scan shift simulation, Vt census, utilization and clock
-  report read the routed database, which does not exist yet; each stands
+  report read the final database, which does not exist yet; each stands
   in signoff/pending with its last figure.
 
 ## Layout of the repository
@@ -157,7 +155,8 @@ floorplan`, `make place`, `make cts`, `make grt`, `make route` and `make
 finish` run the flow by stage into build/flow, and `make cases` writes
 the bench cases again.
 
-Detailed routing needs the most memory: the router's first pass peaked at
-47.1 GB at eight threads in run r1, with swap added on a 48 GB machine, and
-outgrew 47 GB and 23 GB of swap after 70% of the pass in run r4. The
-memory does not shrink with fewer threads (runs/r4.rst).
+Detailed routing needs the most memory. The router keeps each batch of up
+to 1,024 clips until the batch is written back, so its memory does not
+shrink with fewer threads: its first pass peaked at 47.8 GB at eight
+threads in run r5 and used about 20 GB of swap on a 48 GB machine
+(runs/r5.rst). Give the machine 40 GB of swap or more before `make route`.
