@@ -106,12 +106,31 @@ first pass because each batch's write-back swapped its clips in:
        elapsed time = 02:22:19, memory = 41307.03 (MB).
        Completing 90% with 12823 violations.
        elapsed time = 02:42:12, memory = 41261.91 (MB).
+       Completing 100% with 3363 violations.
+   [INFO DRT-0199]   Number of violations = 5004.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    127      0     50      0      4      0
+   EOL                  0    213      0     61      0     34      0      0      0      0
+   Metal Spacing      148     63      0    857      0     51      0     21      0      2
+   Recheck             35    882      0    642      0     82      0      0      0      0
+   Short                0    115      3    126      0     33      0      1      0      0
+   eolKeepOut           0   1167      0    133      0    151      0      3      0      0
+   [INFO DRT-0267] cpu time = 19:59:00, elapsed time = 03:18:53,
+                   memory = 37773.82 (MB), peak = 47771.45 (MB)
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 0 net violations.
+
+The second pass took 3 h 19 min, and the router's whole step 5 h 49 min
+(648% CPU). Its database (5_2_route.odb of variant r4) holds 5,004
+markers, 2,440 of them on M2, with 278 shorts. check_antennas found no
+violation.
 
 4 Not run
 =========
 
 Fill, the final report, GDS, the hand-off views and every sign-off check
-of the routed layout were not reached in this run's session, and no
+of the routed layout were not reached in this run's session (the fill
+step had just started), and no
 timing of the routed wires was taken. The setup and hold figures of the
 runs table are r4's at global routing. The markers above are the
 router's own count, not the DRC deck's.

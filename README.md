@@ -23,8 +23,8 @@ yet. The RTL is frozen (below). Run r4 took it through the clock tree and
 global routing with timing met within 2 ps at the slow corner and no
 overflow (runs/r4.rst). Run r5 then routed r4's global-route database in
 two passes of the detailed router, using 20 GB of swap: the first pass
-left 48,269 markers and the second brought them to 12,823 at 90% of its
-clips (runs/r5.rst). Fill, the final report, GDS, the hand-off views and
+left 48,269 markers and the second 5,004, with no antenna violation
+(runs/r5.rst). Fill, the final report, GDS, the hand-off views and
 sign-off of the routed layout have not been run. The figures below come
 from runs r3 to r5 (flow commit 484e510, RTL a2d62f8) unless a row names
 another run.
@@ -101,9 +101,9 @@ Open:
 
 * Fill, the final report, GDS, the hand-off views of a routed database,
   and the whole sign-off run in both modes at SS, TT and FF with IR drop,
-  DRC and LVS. Run r5's router needed 4 h 40 min for its two passes on
-  eight threads, 20 GB of swap beside the machine's 47 GB, and left
-  12,823 markers at 90% of its second pass (runs/r5.rst).
+  DRC and LVS. Run r5's router needed 5 h 12 min for its two passes on
+  eight threads and 20 GB of swap beside the machine's 47 GB, and left
+  5,004 markers, 278 of them shorts (runs/r5.rst).
 * Hold: rst_n into u_reset.port_reset_n misses by 1.95 ps at global route
   (RSZ-0064).
 * Scan stitching: 24,490 of run r3's 29,339 hold buffers lie on scan
