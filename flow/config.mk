@@ -127,9 +127,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl
 
-# A pass of the router takes two to three hours on this block (run r5),
-# so the first full layout stops early and keeps its markers for sign-off
-# to count. The router counts the end iteration in, so 1 gives two passes.
+# The router's first pass takes two hours on this block and its second
+# three (run r5), so the first full layout stops early and keeps its
+# markers for sign-off to count. The router counts the end iteration in,
+# so 1 gives two passes.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 # The router runs at NUM_CORES (8) threads. It keeps every clip of a batch

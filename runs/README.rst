@@ -37,7 +37,8 @@ global-route parasitics at global routing. r1 and r4 were stopped in
 detailed routing: their setup figures are from global routing, and their
 DRC counts are the router's markers, after the first pass (r1) or at 70%
 of it (r4). Hold is from the tree for r1 to r3 and from global routing for
-r4 and r5. r5 is the detailed route of r4's global-route database, and
-its DRC count is the router's markers after its second pass. r3's
-cell count after the tree is the detailed placer's count less the taps;
-its placed figures were +2.1 ps, 195.6k cells and 39,291 um2.
+r4. r5 is the detailed route of r4's global-route database: its timing
+figures are r4's at global routing, and its DRC count is the router's
+markers after its second pass. r3's cell count after the tree is the
+detailed placer's count less the taps; its placed figures were +2.1 ps,
+195.6k cells and 39,291 um2.

@@ -21,12 +21,13 @@ first pass reached 10% and was then stopped (section 2).
 ===============
 
 The router builds all clips of a pass at once and routes them in batches
-of up to 1,024 (OpenROAD's FlexDR, optimizationFlow and
-processWorkersBatch). A clip keeps its results until the whole batch has
+of up to 1,024 (as read in OpenROAD's public source of FlexDR,
+optimizationFlow and processWorkersBatch; the installed build's source
+was not read). A clip keeps its results until the whole batch has
 been written back, so the memory of a pass follows the size of a batch
 and not the number of threads. The first pass of this block has about
-4,500 clips of 7 by 7 global-route cells (0.57 um each), so its first
-batch holds about 23% of the pass. The log shows exactly that: no marker
+4,500 clips of 7 by 7 global-route cells (551 by 393 cells of 0.57 um),
+so its first batch holds about 23% of the pass. The log agrees: no marker
 is counted until the first batch ends, between 20% and 30%, and the
 memory reached at 20% is not exceeded by much afterwards:
 
@@ -51,10 +52,10 @@ Neither allocator changed it. The six-thread start with jemalloc held
 fixed at 128 kB (MALLOC_MMAP_THRESHOLD_ and MALLOC_TRIM_THRESHOLD_) held
 22.1 GB, against 21.7 GB (six threads) and 22.9 GB (twelve threads) with
 the default allocator in run r4. Neither setting is kept. With 40 GB of
-swap the pass ran at 790% CPU throughout and used about 20 GB of swap
-from 60% on; run r4's stall after 70% at twelve threads was most likely
-the single-threaded write-back of a batch swapping its clips in, and was
-stopped too early to tell.
+swap the pass stood at 790% CPU when sampled at 60%, and swap use grew
+from 2 GB there to about 20 GB at 80%. Run r4's stall after 70% at
+twelve threads may have been a batch's single-threaded write-back
+swapping its clips in; it was stopped too early to tell.
 
 .. table:: Detailed route, first pass, runs r1, r4 and r5
 
@@ -86,14 +87,16 @@ The markers after the first pass, by type and layer:
    eolKeepOut           0      0  10749      0   1060      0   1150      0     81      0     30      0      3
 
 Most markers lie on M2 (28,303 of 48,269), where the cells' pins are
-reached, and 20,685 are rechecks that the next pass settles.
+reached, and 20,685 are rechecks, which the next pass checks again.
 
 3 Second pass
 =============
 
 The second pass (iteration 1) routes again only the clips that hold
-markers. It took the count from 48,269 down as follows, slower than the
-first pass because each batch's write-back swapped its clips in:
+markers. It took the count from 48,269 down as follows, more slowly
+than the first pass. At one sample, between 40% and 50%, the process
+stood at 2% user CPU for about four minutes while swapping 50 to
+70 MB/s each way, and then ran at 650% again:
 
 .. code-block:: text
 
@@ -130,7 +133,6 @@ violation.
 
 Fill, the final report, GDS, the hand-off views and every sign-off check
 of the routed layout were not reached in this run's session (the fill
-step had just started), and no
-timing of the routed wires was taken. The setup and hold figures of the
+step had just started), and no timing of the routed wires was taken. The setup and hold figures of the
 runs table are r4's at global routing. The markers above are the
 router's own count, not the DRC deck's.
