@@ -128,11 +128,96 @@ The second pass took 3 h 19 min, and the router's whole step 5 h 49 min
 markers, 2,440 of them on M2, with 278 shorts. check_antennas found no
 violation.
 
-4 Not run
+4 Fill, GDS and sign-off by group
+=================================
+
+Fill cells, the final report (extraction, IR drop) and the GDS followed
+(6_final.odb, 6_final.gds of 277 MB, about two minutes from the router's
+end to the GDS). Sign-off then ran by group on this layout, with `signoff
+run --only` and a folder each, not as one whole run: timing, the decks
+(drc, lvs) and the layout checks. No run was recorded in runs/signoff.csv.
+
+.. figure:: r5_route.png
+
+   Run r5 after detailed routing and fill
+
+Sign-off's worst slack by mode and corner, with its own extraction and
+5% OCV:
+
+.. table:: Sign-off slack of run r5 (ps)
+
+   ===== ====== ========= =========
+   Mode  Corner Setup     Hold
+   ===== ====== ========= =========
+   func  SS     -9.7      -21.2
+   func  TT     +92.6     -11.5
+   func  FF     +126.4    -12.1
+   shift SS     +4471.7   -21.2
+   shift TT     +4592.0   -11.5
+   shift FF     +4657.2   -12.1
+   ===== ====== ========= =========
+
+Four setup endpoints miss at SS (TNS -17.6 ps), all in the filter's
+squaring stage, which also held r4's worst path at global routing:
+
+.. code-block:: text
+
+   Startpoint: u_filter.g_stage_3[8].port$_DFF_P_
+   Endpoint: u_filter.g_square[4].square_in[18]$_DFF_P_
+                                          -0.0097   slack (VIOLATED)
+
+Every hold miss but two at FF is the reset input into its first
+register, which the flow's repair left at -1.95 ps at global routing
+(RSZ-0064). The two others at FF lie in the filter (-4.8 and -0.1 ps):
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_reset.port_reset_n$_DFF_P_
+                                          -0.0212   slack (VIOLATED)   SS
+
+.. table:: Sign-off checks of run r5, by group
+
+   ============ ======= =====================================================
+   Check        Verdict Figure
+   ============ ======= =====================================================
+   slack        FAIL    the misses above
+   electrical   FAIL    4 pins over the 320 ps slew limit at SS in both
+                        modes, worst place23921/A 358.5 ps and
+                        u_egress.out_data[70]/SI 351.6 ps
+   clocks       FAIL    14 clock pins at up to 170.1 ps of slew at TT
+                        (limit 60 ps), worst u_loading.first_1 CLK, and
+                        u_filter.old_res_0[9] 52.4 ps from the port
+                        registers' mean at SS (limit 45.2 ps)
+   lvs          FAIL    132 shorts between nets (the router left 278 short
+                        markers); asap7 has no LVS deck, so the GDS's
+                        wiring is traced to the cells' pins
+   ir           PASS    worst drop 0.90% on VDD, 0.91% on VSS (limit 3%),
+                        an estimate, since the SRAMs have only a typical
+                        view and the 3 mW each that the specification
+                        counts
+   power        PASS    workload activity on the final netlist
+   placement    PASS
+   grid         PASS
+   macros       PASS
+   parasitics   PASS
+   corners      PASS
+   exceptions   PASS
+   sdc          PASS
+   constrained  PASS
+   antenna      N/A     the kit has no antenna rules
+   ============ ======= =====================================================
+
+The project's own checks on 6_final.odb: the Vt census passes (SLVT
+8.0%, RVT 71.5% of 233,714 cells, the same as at global routing), and
+utilization passes (cells and SRAMs 62.7% of the core, 59.3% of the rows
+without fill; 53.9% at floorplan).
+
+5 Not run
 =========
 
-Fill, the final report, GDS, the hand-off views and every sign-off check
-of the routed layout were not reached in this run's session (the fill
-step had just started), and no timing of the routed wires was taken. The setup and hold figures of the
-runs table are r4's at global routing. The markers above are the
-router's own count, not the DRC deck's.
+The routing and drc checks had not ended when the session's work was
+landed, and the function and logic groups (gatesim, size, equiv, rtl, structure, crossings, frozen) were not
+started on this layout. The scan shift simulation and the clock report
+on the final database were started late and had not ended either. The
+hand-off views were not written.

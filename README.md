@@ -16,18 +16,20 @@ symbols, subtracts the interferers' reconstructed pilots and sends the
 cleaned serving pilot with the serving estimate. The chip carries four
 copies.
 
-![Run r4 after global routing](runs/r4_grt.png)
+![Run r5 after detailed routing and fill](runs/r5_route.png)
 
-The block is **not signed off**, and no GDS or whole sign-off run exists
-yet. The RTL is frozen (below). Run r4 took it through the clock tree and
-global routing with timing met within 2 ps at the slow corner and no
-overflow (runs/r4.rst). Run r5 then routed r4's global-route database in
-two passes of the detailed router, using 20 GB of swap: the first pass
-left 48,269 markers and the second 5,004, with no antenna violation
-(runs/r5.rst). Fill, the final report, GDS, the hand-off views and
-sign-off of the routed layout have not been run. The figures below come
-from runs r3 to r5 (flow commit 484e510, RTL a2d62f8) unless a row names
-another run.
+The block is **not signed off**. Run r5 took run r4's global-route
+database (RTL a2d62f8, flow commit 484e510) through two passes of the
+detailed router, fill and GDS (runs/r5.rst). The router left 5,004
+markers, 278 of them shorts. Sign-off ran on that layout by group
+(`--only` timing, decks and layout checks), not yet as one whole run:
+setup misses by 9.7 ps at SS in four filter paths, hold misses by up to
+21.2 ps on the reset input, four pins exceed the slew limit, LVS finds
+132 shorts, 14 clock pins exceed the clock slew limit, one port register
+misses the port skew limit, and IR drop passes at 0.91%. The routing and DRC checks and
+the function and logic groups had not ended or were not started when
+this was written. The figures below come from runs r3 to r5 unless a row
+names another run.
 
 ## RTL freeze
 
@@ -57,21 +59,22 @@ survivor is equivalent: scripts/mutant_equiv.sh proves it
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run that made it. Timing figures are the
-flow's own, at the slow corner with 5% OCV and global-route parasitics,
-not sign-off's.
+measured figure, with the run that made it. Run r5's timing, IR drop
+and LVS figures are sign-off's, from `signoff run --only` on the routed
+layout. Those that involve the SRAMs are estimates, since the SRAMs have
+only a typical view.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | -1.8 ps, TNS -3.7 ps, at global route | run r4 |
-| Hold at SS and FF | slack >= 0 | -1.95 ps at global route (rst_n into u_reset.port_reset_n, 10 ps margin asked) | run r4 |
+| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | -9.7 ps in func (4 endpoints, TNS -17.6 ps); TT +92.6, FF +126.4; shift +4,471.7 at SS | run r5, sign-off |
+| Hold at SS and FF | slack >= 0 | -21.2 ps at SS, -11.5 at TT, -12.1 at FF in both modes (rst_n into u_reset.port_reset_n) | run r5, sign-off |
 | Latency, last tone to cleaned pilot | <= 64 cycles | 55 | bench workload, RTL a2d62f8 |
 | Pilot interval, source always valid | <= 3 cycles | 2.12 | bench workload, RTL a2d62f8 |
-| SLVT share of cells | <= 32% | 8.0% at global route | run r4 (scripts/vt_census.tcl) |
-| RVT share after recovery | >= 30% | 71.5% at global route, no recovery run | run r4 |
+| SLVT share of cells | <= 32% | 8.0% of the routed design | run r5 (scripts/vt_census.tcl) |
+| RVT share after recovery | >= 30% | 71.5% of the routed design, no recovery run | run r5 |
 | Outline | 1.4:1, 54% at floorplan | die 314.118 x 224.370 um (1.400), 53.9% at floorplan | run r3 |
-| Signal layers | M1 to M7 | M2 to M7 in global routing, 0 overflow | run r4 |
-| Static IR drop per rail | <= 3% | not run | |
+| Signal layers | M1 to M7 | M2 to M7 routed (1,393 um on M7, none above), 5,004 router markers | run r5 |
+| Static IR drop per rail | <= 3% | 0.90% VDD, 0.91% VSS (estimate) | run r5, sign-off |
 | Planned size | 50,000 cells (limit 150,000) | 183,700 without buffers and ties (194,850 synthesized) in r1; 198,079 synthesized in r3 | runs r1, r3 |
 
 ## Closed and open
@@ -94,25 +97,37 @@ Closed:
   check on the placed database (PASS). On run r4's global-route database,
   the Vt census (SLVT 8.0%, RVT 71.5% of cells) and the clock report
   (port registers -44.0 to +44.8 ps around the mean at the slow corner,
-  within 5% of the period) pass; both read the routed database in
-  scripts/own_checks.sh.
+  within 5% of the period) passes. On run r5's final database the Vt
+  census (SLVT 8.0%, RVT 71.5% of cells) and utilization (cells and
+  SRAMs 62.7% of the core) pass.
+* On run r5's routed layout, by `signoff run --only`: ir, power,
+  placement, grid, macros, parasitics, corners, exceptions, sdc and
+  constrained pass, and
+  antenna is N/A (the kit has no antenna rules).
 
 Open:
 
-* Fill, the final report, GDS, the hand-off views of a routed database,
-  and the whole sign-off run in both modes at SS, TT and FF with IR drop,
-  DRC and LVS. Run r5's router needed 5 h 12 min for its two passes on
-  eight threads and 20 GB of swap beside the machine's 47 GB, and left
-  5,004 markers, 278 of them shorts (runs/r5.rst).
-* Hold: rst_n into u_reset.port_reset_n misses by 1.95 ps at global route
+* The whole sign-off run, recorded in runs/signoff.csv, and the hand-off
+  views of the routed layout. On run r5, routing and drc had not ended,
+  and the function and logic groups were not started on this layout.
+* Routing: 5,004 router markers after two passes (278 shorts), and LVS
+  finds 132 shorts. More router passes are needed (runs/r5.rst).
+* Setup: four filter paths miss by up to 9.7 ps at SS (TNS -17.6 ps).
+* Slew: four pins over the 320 ps limit at SS, worst 358.5 ps.
+* Clocks: 14 clock pins at up to 170.1 ps of slew at TT (limit 60 ps),
+  and u_filter.old_res_0[9] 52.4 ps from the port registers' mean at SS
+  (limit 45.2 ps). The cause was not read.
+* Hold: rst_n into u_reset.port_reset_n misses by 21.2 ps at SS, 11.5 at
+  TT and 12.1 at FF, and two filter paths by 4.8 and 0.1 ps at FF; the
+  flow's repair left the reset path at -1.95 ps at global route
   (RSZ-0064).
 * Scan stitching: 24,490 of run r3's 29,339 hold buffers lie on scan
   inputs, because the chains are stitched by location across clock-gate
   domains whose clocks differ by up to 300 ps.
 * The cell count, about four times the planned 50,000 (signoff/pending).
-* The project's scan shift simulation, Vt census, utilization and clock
-  report read the final database, which does not exist yet; each stands
-  in signoff/pending with its last figure.
+* The project's scan shift simulation and clock report have not run on
+  the final database; each stands in signoff/pending with its last
+  figure.
 
 ## Layout of the repository
 
