@@ -189,6 +189,11 @@ register, which the flow's repair left at -1.95 ps at global routing
                         (limit 60 ps), worst u_loading.first_1 CLK, and
                         u_filter.old_res_0[9] 52.4 ps from the port
                         registers' mean at SS (limit 45.2 ps)
+   drc          FAIL    56 markers in five rules that stock blocks keep
+                        (M4.AUX.3, M4.S.1, M4.S.2, V4.S.1-2-3,
+                        V5.S.1-2-3) in the 148 of 736 windows the deck
+                        ran on; 100,915 more in 16 rules that stock
+                        blocks break too, not judged
    lvs          FAIL    132 shorts between nets (the router left 278 short
                         markers); asap7 has no LVS deck, so the GDS's
                         wiring is traced to the cells' pins
@@ -211,13 +216,15 @@ register, which the flow's repair left at -1.95 ps at global routing
 The project's own checks on 6_final.odb: the Vt census passes (SLVT
 8.0%, RVT 71.5% of 233,714 cells, the same as at global routing), and
 utilization passes (cells and SRAMs 62.7% of the core, 59.3% of the rows
-without fill; 53.9% at floorplan).
+without fill; 53.9% at floorplan). The scan shift simulation shifts
+through all 16 chains of the routed netlist (1,964 and 1,965 flops, no
+mismatch), and the clock report gives an insertion delay of 398.7 to
+522.1 ps, mean 465.0 ps, at SS, with the SRAM clocks 28 to 52 ps before
+the mean and the 431 port registers -52.4 to +29.9 ps around it.
 
 5 Not run
 =========
 
-The routing and drc checks had not ended when the session's work was
-landed, and the function and logic groups (gatesim, size, equiv, rtl, structure, crossings, frozen) were not
-started on this layout. The scan shift simulation and the clock report
-on the final database were started late and had not ended either. The
-hand-off views were not written.
+The routing check had not ended when the session's work was landed,
+and the function and logic groups (gatesim, size, equiv, rtl, structure, crossings, frozen) were not
+started on this layout. The hand-off views were not written.

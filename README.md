@@ -24,11 +24,12 @@ detailed router, fill and GDS (runs/r5.rst). The router left 5,004
 markers, 278 of them shorts. Sign-off ran on that layout by group
 (`--only` timing, decks and layout checks), not yet as one whole run:
 setup misses by 9.7 ps at SS in four filter paths, hold misses by up to
-21.2 ps on the reset input, four pins exceed the slew limit, LVS finds
-132 shorts, 14 clock pins exceed the clock slew limit, one port register
-misses the port skew limit, and IR drop passes at 0.91%. The routing and DRC checks and
-the function and logic groups had not ended or were not started when
-this was written. The figures below come from runs r3 to r5 unless a row
+21.2 ps on the reset input, four data pins and 14 clock pins exceed their
+slew limits, one port register misses the port skew limit, DRC finds 56
+markers in the windows it sampled, LVS finds 132 shorts, and IR drop
+passes at 0.91%. The routing check had not ended and the function and
+logic groups were not started on this layout when this was written.
+The figures below come from runs r3 to r5 unless a row
 names another run.
 
 ## RTL freeze
@@ -98,8 +99,9 @@ Closed:
   the Vt census (SLVT 8.0%, RVT 71.5% of cells) and the clock report
   (port registers -44.0 to +44.8 ps around the mean at the slow corner,
   within 5% of the period) passes. On run r5's final database the Vt
-  census (SLVT 8.0%, RVT 71.5% of cells) and utilization (cells and
-  SRAMs 62.7% of the core) pass.
+  census (SLVT 8.0%, RVT 71.5% of cells), utilization (cells and SRAMs
+  62.7% of the core), the scan shift simulation through all 16 chains
+  and the clock report (mean insertion 465.0 ps at SS) pass.
 * On run r5's routed layout, by `signoff run --only`: ir, power,
   placement, grid, macros, parasitics, corners, exceptions, sdc and
   constrained pass, and
@@ -110,8 +112,9 @@ Open:
 * The whole sign-off run, recorded in runs/signoff.csv, and the hand-off
   views of the routed layout. On run r5, routing and drc had not ended,
   and the function and logic groups were not started on this layout.
-* Routing: 5,004 router markers after two passes (278 shorts), and LVS
-  finds 132 shorts. More router passes are needed (runs/r5.rst).
+* Routing: 5,004 router markers after two passes (278 shorts); DRC finds
+  56 markers in five rules in 148 of 736 sampled windows, and LVS finds
+  132 shorts. More router passes are needed (runs/r5.rst).
 * Setup: four filter paths miss by up to 9.7 ps at SS (TNS -17.6 ps).
 * Slew: four pins over the 320 ps limit at SS, worst 358.5 ps.
 * Clocks: 14 clock pins at up to 170.1 ps of slew at TT (limit 60 ps),
@@ -125,9 +128,8 @@ Open:
   inputs, because the chains are stitched by location across clock-gate
   domains whose clocks differ by up to 300 ps.
 * The cell count, about four times the planned 50,000 (signoff/pending).
-* The project's scan shift simulation and clock report have not run on
-  the final database; each stands in signoff/pending with its last
-  figure.
+* The routing check, and the function and logic groups (gatesim, size,
+  equiv, rtl, structure, crossings, frozen), on run r5's layout.
 
 ## Layout of the repository
 
