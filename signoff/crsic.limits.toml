@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000                       # twice the estimated 50,000 placed cells
+cells = 400000                       # twice the corrected estimate of 200,000 cells
 
 # ----------------------------------------------------------------------------
 # Limits
@@ -86,3 +86,8 @@ figure = "die_aspect"                    # 1.4:1, wider than tall
 value  = "die_width_um / die_height_um"
 min    = 1.386
 max    = 1.414
+
+[[goal]]
+figure = "die_area_um2"                  # 1.4:1 outline at 54% starting utilization
+min    = 69770                           # of the frozen RTL: 314.118 x 224.370 um,
+max    = 71180                           # 70,479 um2, within 1%
