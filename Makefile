@@ -14,14 +14,19 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # A netlist without its logic (the first top) runs in a variant of its own,
 # with PLANNED_CELL_AREA (um2) for the core and RTL_DIR at a copy of it.
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ORFS_ARGS = -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	$(if $(PLANNED_CELL_AREA),PLANNED_CELL_AREA=$(PLANNED_CELL_AREA)) \
 	$(if $(RTL_DIR),RTL_DIR=$(RTL_DIR))
+ORFS = $(MAKE) --no-print-directory $(ORFS_ARGS) NUM_CORES=$(NUM_CORES)
+
+# The detailed router runs alone on the machine, at 14 threads. Its
+# memory follows the clips of a batch, not the threads (flow/config.mk).
+override ROUTE_CORES := 14
+ORFS_ROUTE = $(MAKE) --no-print-directory $(ORFS_ARGS) NUM_CORES=$(ROUTE_CORES)
 
 RESULTS = $(WORK_HOME)/results/asap7/crsic/$(FLOW_VARIANT)
 REPORTS = $(WORK_HOME)/reports/asap7/crsic/$(FLOW_VARIANT)
@@ -32,14 +37,70 @@ OBJECTS = $(WORK_HOME)/objects/asap7/crsic/$(FLOW_VARIANT)
 # 'make' runs the flow to GDS, repairs the routed block by ECO and writes
 # the hand-off views of the result
 .PHONY: all
-all:
-	$(ORFS) finish
+all: flow
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT)
 
+# The stages run one by one, each stamped with its inputs' contents when
+# it ends. A stage whose stamp still matches is kept, whatever the dates
+# of a new checkout (flow/stages.sh).
+STAGES = DONT_USE_CELLS='$(DONT_USE_CELLS)' flow/stages.sh
+
+.PHONY: flow
+flow:
+	$(STAGES) sync $(RESULTS)
+	$(ORFS) synth
+	$(STAGES) stamp $(RESULTS) synth
+	$(ORFS) floorplan
+	$(STAGES) stamp $(RESULTS) floorplan
+	$(ORFS) place
+	$(STAGES) stamp $(RESULTS) place
+	$(ORFS) cts
+	$(STAGES) stamp $(RESULTS) cts
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(STAGES) stamp $(RESULTS) grt
+	$(ORFS_ROUTE) route
+	$(STAGES) stamp $(RESULTS) route
+	$(ORFS_ROUTE) finish
+	$(STAGES) stamp $(RESULTS) finish
+
 .PHONY: synth floorplan place cts route finish
-synth floorplan place cts route finish:
+synth floorplan place cts:
 	$(ORFS) $@
+
+route finish:
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(ORFS_ROUTE) $@
+
+# Detailed routing again from the snapshot of its last pass, in a later
+# session (flow/route_setup.tcl writes them)
+.PHONY: route-resume
+route-resume:
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+
+# Swap for the router's first pass (as root). The check before detailed
+# routing (flow/route_setup.tcl) asks for ROUTE_MEMORY_GB of memory and
+# swap together.
+SWAP_FILE ?= /var/cache/swapfile
+SWAP_GB   ?= 40
+
+.PHONY: swap
+swap:
+	@if swapon --show=NAME --noheadings | grep -qx '$(SWAP_FILE)'; then \
+		echo "swap: $(SWAP_FILE) is already in use"; \
+	else \
+		test -f $(SWAP_FILE) || fallocate -l $(SWAP_GB)G $(SWAP_FILE); \
+		chmod 600 $(SWAP_FILE); \
+		mkswap $(SWAP_FILE) >/dev/null; \
+		swapon $(SWAP_FILE); \
+	fi
+	@swapon --show
+	@free -g
+
+# wall time of each step of the variant, from the flow's logs
+.PHONY: times
+times:
+	$(ORFS) elapsed
 
 # global route alone, to judge congestion before detailed routing
 .PHONY: grt

@@ -138,12 +138,15 @@ export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl
 # so 1 gives two passes.
 export DETAILED_ROUTE_END_ITERATION = 1
 
-# The router runs at NUM_CORES (8) threads. It keeps every clip of a batch
-# (up to 1,024 of the pass's 4,500) until the batch ends, so its memory
-# follows the batch, not the threads: 22 GB at 10% and 40 GB at 20% of the
-# first pass at six, eight and twelve threads, and the same with jemalloc
-# or a fixed glibc mmap threshold (runs r4, r5). On this 48 GB machine the
-# pass peaks at 47.8 GB and needs about 20 GB of swap.
+# The router runs alone at 14 threads (ROUTE_CORES in the Makefile). It
+# keeps every clip of a batch (up to 1,024 of the pass's 4,500) until the
+# batch ends, so its memory follows the batch, not the threads: 22 GB at
+# 10% and 40 GB at 20% of the first pass at six, eight and twelve
+# threads, and the same with jemalloc or a fixed glibc mmap threshold
+# (runs r4, r5). The pass peaks at 47.8 GB, so the stage asks for 64 GB
+# of memory and swap together before it starts (route_setup.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/route_setup.tcl
+export ROUTE_MEMORY_GB      = 64
 
 # The platform has no antenna diode (GRT-0246), so repair after detailed
 # routing could only route again, once per round.
