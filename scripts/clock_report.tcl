@@ -1,6 +1,6 @@
 # ===========================================================================
 # clock_report.tcl
-# Clock insertion delay and SRAM and port-register arrivals
+# Clock insertion delay, SRAM and port-register arrivals
 # ===========================================================================
 
 source [file join [file dirname [info script]] load_design.tcl]
@@ -167,14 +167,14 @@ census_run CLOCK-REPORT {
     # ---------------------------------------------------------------------
     # Registers on port paths
     # ---------------------------------------------------------------------
-    # A register is on a port path when an input reaches its D pin or when
-    # it launches a path to an output. scan_en is left out, and the scan
-    # inputs drop out because they reach SI pins, not D.
+    # A register is on a port path when an input reaches its D pin, when a
+    # scan input reaches its SI pin (the first flop of a chain), or when it
+    # launches a path to an output. scan_en is left out.
     set sources [get_ports -quiet [lsearch -all -inline -not -exact \
         [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_en]]
     set port_registers {}
     foreach pin [get_fanout -from $sources -endpoints_only -flat] {
-        if {[get_property $pin lib_pin_name] ne "D"} { continue }
+        if {[get_property $pin lib_pin_name] ni {D SI}} { continue }
         set name [get_full_name [get_cells -of_objects $pin]]
         if {[dict exists $latency $name]} { dict set port_registers $name in 1 }
     }
@@ -191,25 +191,41 @@ census_run CLOCK-REPORT {
     }
     census_say ""
     census_say "registers on port paths: [dict size $port_registers] ($inputs from inputs, $outputs to outputs)"
+    if {![dict size $port_registers]} { census_fail "no register on a port path" }
+
+    # Every port register must lie within 5% of the period of the port
+    # registers' own mean arrival, at every corner.
+    set period [get_property [get_clocks $clock_name] period]
+    set limit [census_setting PORT_SKEW_LIMIT [expr {0.05 * $period}]]
+    census_say [format "limit: %.1f ps around the port registers' mean" $limit]
     if {[dict size $port_registers]} {
-        census_say [format "%-8s %9s %9s %9s" corner min-mean max-mean spread]
+        census_say [format "%-8s %9s %9s %9s %9s %9s" corner mean-all min-mean max-mean spread worst]
         foreach corner $corners {
-            set offsets {}
+            set times {}
             dict for {name ends} $port_registers {
                 if {[dict exists $latency $name $corner]} {
-                    lappend offsets [expr {[dict get $latency $name $corner] - [dict get $means $corner]}]
+                    lappend times [dict get $latency $name $corner]
                 }
             }
-            lassign [clock_statistics $offsets] low - high spread
-            census_say [format "%-8s %+9.1f %+9.1f %9.1f" $corner $low $high $spread]
+            lassign [clock_statistics $times] low port_mean high spread
+            set below [expr {$low - $port_mean}]
+            set above [expr {$high - $port_mean}]
+            set worst [expr {max(-$below, $above)}]
+            census_say [format "%-8s %+9.1f %+9.1f %+9.1f %9.1f %9.1f" $corner \
+                [expr {$port_mean - [dict get $means $corner]}] $below $above $spread $worst]
+            if {$worst > $limit} {
+                census_fail [format "port registers at %s lie up to %.1f ps from their mean, limit %.1f ps" \
+                    $corner $worst $limit]
+            }
+            dict set port_means $corner $port_mean
         }
         census_note ""
-        census_note [format "%-60s %-7s %9s %9s" register ports {*}[lmap corner $corners { list $corner-mean }]]
+        census_note [format "%-60s %-7s %9s %9s" register ports {*}[lmap corner $corners { list $corner-portmean }]]
         dict for {name ends} $port_registers {
             set fields {}
             foreach corner $corners {
                 if {[dict exists $latency $name $corner]} {
-                    lappend fields [format %+.1f [expr {[dict get $latency $name $corner] - [dict get $means $corner]}]]
+                    lappend fields [format %+.1f [expr {[dict get $latency $name $corner] - [dict get $port_means $corner]}]]
                 } else {
                     lappend fields -
                 }
