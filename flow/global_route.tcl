@@ -14,3 +14,6 @@ set_global_routing_layer_adjustment M4-M7 0.15
 
 # the repair after global routing may use delay cells too
 source [file join [file dirname [info script]] hold_cells.tcl]
+
+# the same padding at the legalizations after repair
+source [file join [file dirname [info script]] cell_padding.tcl]
