@@ -382,16 +382,37 @@ QN, so each chain inverts at every flop. The clock gates are the kit's
 ICG behind crsic_clock_gate, with scan_en on the test enable, so that
 every register is clocked during shift.
 
-The clock tree is built for the registers and the clock gates alone. Each
-SRAM is then clocked by a buffer of its own beside its clock pin, fed from
+The clock tree is built for the registers and the clock gates alone.
+Synthesis gives each enable one clock gate, and one gate drove up to 912
+flops across the core, which the tree builder balanced only coarsely
+(registers from 401 to 525 ps at SS in run r7). Before the tree each gate
+is therefore copied once for every group of at most 24 flops that lie
+close together, with the same clock, enable and test enable, and placed
+among them. Every gated branch is then one level deep, and the tree
+balances the gates like leaves. The copies load each enable net more
+heavily, which the repair before the tree buffers.
+
+The port registers (431 in all: the ingress and egress registers, the
+reset's port register, in_ready, out_valid and the first flop of each
+scan chain) get clock nodes of their own: copies of their clock gate, or
+a buffer where they run free, in groups of at most 24 by side. After the
+tree each node's input is moved to the tree net that brings its
+registers to the registers' mean arrival, which the port budgets count
+from, so that every port register stays within 5% of the period (45.2
+ps) of that mean. The reset's port register is placed beside the rst_n
+pin, and one delay cell, chosen by its slack at the slow and fast
+corners, is put in front of its D pin and kept from later repair. The
+window between hold and setup on that path is about 92 to 216 ps at SS,
+because both clock ends carry 5% OCV on some 450 ps of tree.
+
+Each SRAM is clocked by a buffer of its own beside its clock pin, fed from
 the free-running part of the tree (never from behind a clock gate) at
 about 60 ps ahead of the registers' mean arrival. The early clock gives
 the SRAM read, the slowest launch in the block, more of the cycle, and
 widens the hold window at the SRAM inputs, which registers launch after it
-is clocked. The gated registers sit behind one or two levels of tree below
-their gate, so a clock gate's enable must settle well before the
-registers' edge: an enable derived from a late input (out_ready) does not
-meet timing.
+is clocked. A clock gate's enable must still settle ahead of the
+registers' edge by the gate's own delay and its one level of tree, so an
+enable derived from a late input (out_ready) does not meet timing.
 
 7 Floorplan
 ===========

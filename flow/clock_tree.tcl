@@ -25,3 +25,23 @@ if {[llength $::crsic_sram_clock_pins] != 8} {
   error "clock_tree.tcl: [llength $::crsic_sram_clock_pins] SRAM clock pins found, 8 expected"
 }
 puts "clock_tree.tcl: SRAM clock pins set aside: $::crsic_sram_clock_pins"
+
+# ---------------------------------------------------------------------------
+# Port registers and clock gates
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] clock_gates.tcl]
+source [file join [file dirname [info script]] port_clock.tcl]
+
+set port_registers [crsic_port_registers]
+puts "clock_tree.tcl: [dict size $port_registers] port registers"
+crsic_place_reset_register
+
+crsic_clone_clock_gates $::env(CLOCK_GATE_GROUP) $port_registers $::env(REPORTS_DIR)/4_clock_gates.rpt
+crsic_port_buffers clk $port_registers $::env(CLOCK_GATE_GROUP) $::env(PORT_CLOCK_BUFFER)
+puts "clock_tree.tcl: [llength [crsic_port_nodes]] port clock nodes"
+
+# The clock-gate copies load each enable net many times over.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+source [file join [file dirname [info script]] cell_padding.tcl]

@@ -104,8 +104,33 @@ export CTS_BUF_DISTANCE = 60
 export PRE_CTS_TCL      = $(HOOK_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(HOOK_DIR)/clock_repair.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+
+# Clock gates are copied so that each drives at most this many flops that
+# lie close together (clock_gates.tcl); port registers get copies and
+# buffers of their own (port_clock.tcl).
+export CLOCK_GATE_GROUP  = 24
+export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+
+# Candidates, in order of delay at SS, for the one delay cell in front of
+# each register that an input port reaches with too little hold slack,
+# rst_n's port register among them (port_clock.tcl)
+export INPUT_DELAY_CELLS = BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_R \
+                           HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_L \
+                           HB2xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R \
+                           HB4xp67_ASAP7_75t_R
+
+# Margins of every repair, from the flow's figures against sign-off's. Run
+# r4 read -1.8 ps of setup at global routing, and the same database routed
+# read -9.7 ps at sign-off (run r5): routed parasitics cost 8 ps. Hold
+# paths that the flow left at or above 0 ps at the fast corner read down
+# to -4.8 ps at sign-off, and the reset input 19 ps less.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 15
+
+# Slew and capacitance repair aims this many percent under the limits:
+# after routing, four pins reached 358.5 ps against 320 at SS (run r5).
+export SLEW_MARGIN      = 20
+export CAP_MARGIN       = 20
 
 # Setup repair after the tree: in run r3 without it, 436 endpoints missed by
 # up to 193 ps, most behind unsized cells (a NOR2x1 with a 423 ps slew on

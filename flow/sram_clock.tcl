@@ -48,6 +48,7 @@ proc crsic_hang_srams {pins clock_port lead_ps report_file} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {![string match {BUF*} $master] && ![string match {INV*} $master]} { continue }
+      if {[string match port_clk_tap_* [$inst getName]]} { continue }
       foreach output [$inst getITerms] {
         if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
         set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]

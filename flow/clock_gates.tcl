@@ -1,0 +1,148 @@
+# ===========================================================================
+# clock_gates.tcl
+# Clock gates cloned by location before tree synthesis
+# ===========================================================================
+# Sourced by clock_tree.tcl. Synthesis gives each enable one gate, and a
+# gate drove up to 912 flops across the die (run r8). The tree builder
+# balanced such subtrees only coarsely: in run r7 the gated registers
+# arrived from 401 to 525 ps at SS, and the worst path lost 128 ps to
+# that skew. Each gate is cloned here once per group of at most
+# CLOCK_GATE_GROUP flops that lie close together, so that every gated
+# subtree is one level deep and the tree balances the gates like leaves.
+# Port registers (crsic_port_registers, port_clock.tcl) get clones of
+# their own, marked with the property crsic_port_clock, which the port
+# branch then balances.
+
+proc crsic_gate_loads {gate} {
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+proc crsic_iterm_xy {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+
+# Splits a list of pins at the median of the longer side of their box
+# until every group holds at most $limit pins.
+proc crsic_split_by_location {iterms limit} {
+  if {[llength $iterms] <= $limit} { return [list $iterms] }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [crsic_iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach iterm $iterms {
+    lappend keyed [list [lindex [crsic_iterm_xy $iterm] $axis] $iterm]
+  }
+  set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [crsic_split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [crsic_split_by_location [lrange $sorted $half end] $limit]]
+}
+
+proc crsic_centroid {iterms} {
+  set sx 0
+  set sy 0
+  foreach iterm $iterms {
+    lassign [crsic_iterm_xy $iterm] x y
+    incr sx $x
+    incr sy $y
+  }
+  set n [llength $iterms]
+  return [list [expr {$sx / $n}] [expr {$sy / $n}]]
+}
+
+# Drives $iterms from a new copy of $gate placed at their centroid, with
+# the same clock, enable and test enable. Returns the copy.
+proc crsic_clone_gate {gate iterms name} {
+  set block [ord::get_db_block]
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block "${name}_gclk"]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [crsic_centroid $iterms] x y
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  return $clone
+}
+
+proc crsic_clone_clock_gates {limit port_registers report_file} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+  }
+  if {![llength $gates]} { error "clock_gates.tcl: no clock gate found" }
+
+  set report [open $report_file w]
+  puts $report [format "%-56s %6s %6s %6s" gate flops groups ports]
+  set clones 0
+  foreach gate $gates {
+    set loads [crsic_gate_loads $gate]
+    if {![llength $loads]} { continue }
+
+    # port registers apart, by side of the core
+    set groups [dict create]
+    foreach iterm $loads {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $port_registers $name]} {
+        dict lappend groups [dict get $port_registers $name] $iterm
+      } else {
+        dict lappend groups logic $iterm
+      }
+    }
+
+    set sets {}
+    dict for {kind iterms} $groups {
+      foreach part [crsic_split_by_location $iterms $limit] {
+        lappend sets [list $kind $part]
+      }
+    }
+
+    # the first set stays on the gate itself, which moves to its centroid
+    set index 0
+    set ports 0
+    foreach entry $sets {
+      lassign $entry kind part
+      if {$index == 0} {
+        foreach iterm $loads {
+          if {[lsearch -exact $part $iterm] < 0} { $iterm disconnect }
+        }
+        lassign [crsic_centroid $part] x y
+        $gate setLocation $x $y
+        set owner $gate
+      } else {
+        set owner [crsic_clone_gate $gate $part "[$gate getName]_clone_$index"]
+        incr clones
+      }
+      if {$kind ne "logic"} {
+        odb::dbStringProperty_create $owner crsic_port_clock $kind
+        incr ports
+      }
+      incr index
+    }
+    puts $report [format "%-56s %6d %6d %6d" [$gate getName] [llength $loads] [llength $sets] $ports]
+  }
+  puts $report "gates: [llength $gates], clones: $clones, group limit: $limit flops"
+  close $report
+  puts "clock_gates.tcl: [llength $gates] gates, $clones clones"
+}
