@@ -186,22 +186,29 @@ clean-flow:
 # Tests
 # ---------------------------------------------------------------------------
 # 'make test' is what continuous integration runs: the model's own tests,
-# the sign-off tool's function checks on the RTL, the flow through
-# placement, the tool's early checks on that database and the floorplan
-# check. Each step stops the target when it fails. The floorplan check
-# reads the legalized database, because cells of a global placement still
-# lie in the macro halos.
+# then side by side the sign-off tool's function checks on the RTL and
+# the flow through global placement, with the tool's early checks and
+# the floorplan check on that placement. Each step stops the target when
+# it fails. Global placement runs without its timing mode here, which
+# took 20 of its 23 minutes (run r7) and changes none of what these
+# checks read, and a plain legalization (flow/legalize.tcl) follows,
+# because cells of a global placement still lie in the macro halos.
 SIGNOFF  = signoff run signoff/crsic.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES)
 SIGNOFF_FINAL = signoff run signoff/crsic.toml -D variant=$(ECO_VARIANT) -j $(NUM_CORES)
 PLACED   = $(RESULTS)/3_place.odb
+CI_PLACED = $(RESULTS)/3_ci_place.odb
 
-.PHONY: test model-test cases function early
-test: model-test function
-	$(ORFS) $(PLACED)
-	$(MAKE) --no-print-directory early
+.PHONY: test model-test cases function early ci-place
+test: model-test
+	$(MAKE) --no-print-directory -j2 function ci-place
+
+ci-place:
+	$(ORFS) GPL_TIMING_DRIVEN=0 $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/legalize.tcl RUN_LOG_NAME_STEM=3_ci_place
+	$(MAKE) --no-print-directory early PLACED=$(CI_PLACED)
 	$(ORFS) vars
 	python3 scripts/check_floorplan.py \
-		--odb $(PLACED) \
+		--odb $(CI_PLACED) \
 		--synthesized $(RESULTS)/1_synth.odb \
 		--settings $(OBJECTS)/vars.sh
 
