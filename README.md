@@ -194,7 +194,7 @@ The project needs the installed sign-off command `signoff` (1.6d), which
 judges the design and is the only sign-off. It also needs
 OpenROAD-flow-scripts with OpenROAD and the ASAP7 platform ($FLOW_HOME,
 default /opt/orfs/flow), Yosys with read_slang, Verilator, Icarus Verilog
-and Python 3 with pytest.
+and Python 3 (standard library only).
 
 ## Use
 
