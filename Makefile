@@ -203,6 +203,7 @@ test: model-test
 	$(MAKE) --no-print-directory -j2 function ci-place
 
 ci-place:
+	$(ORFS) floorplan
 	$(ORFS) GPL_TIMING_DRIVEN=0 $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/legalize.tcl RUN_LOG_NAME_STEM=3_ci_place
 	$(MAKE) --no-print-directory early PLACED=$(CI_PLACED)
