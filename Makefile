@@ -14,7 +14,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # A netlist without its logic (the first top) runs in a variant of its own,
 # with PLANNED_CELL_AREA (um2) for the core and RTL_DIR at a copy of it.
-ORFS_ARGS = -C $(FLOW_HOME) \
+# ORFS runs its steps one after another: under -j its floorplan stage asks
+# for 2_1_floorplan.sdc before the step that writes it.
+ORFS_ARGS = -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(WORK_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -186,8 +188,9 @@ clean-flow:
 # Tests
 # ---------------------------------------------------------------------------
 # 'make test' is what continuous integration runs: the model's own tests,
-# then side by side the sign-off tool's function checks on the RTL and
-# the flow through global placement, with the tool's early checks and
+# then side by side (two background jobs of the shell, since the sign-off
+# tool's own builds break under make's job server) the sign-off tool's
+# function checks on the RTL and the flow through global placement, with the tool's early checks and
 # the floorplan check on that placement. Each step stops the target when
 # it fails. Global placement runs without its timing mode here, which
 # took 20 of its 23 minutes (run r7) and changes none of what these
@@ -200,7 +203,12 @@ CI_PLACED = $(RESULTS)/3_ci_place.odb
 
 .PHONY: test model-test cases function early ci-place
 test: model-test
-	$(MAKE) --no-print-directory -j2 function ci-place
+	@mkdir -p build
+	$(MAKE) --no-print-directory function > build/function.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory ci-place; placed=$$?; \
+	wait $$checks; functions=$$?; \
+	cat build/function.log; \
+	test $$placed -eq 0 && test $$functions -eq 0
 
 ci-place:
 	$(ORFS) floorplan
