@@ -403,7 +403,26 @@ ps) of that mean. The reset's port register is placed beside the rst_n
 pin, and one delay cell, chosen by its slack at the slow and fast
 corners, is put in front of its D pin and kept from later repair. The
 window between hold and setup on that path is about 92 to 216 ps at SS,
-because both clock ends carry 5% OCV on some 450 ps of tree.
+because both clock ends carry 5% OCV on some 450 ps of tree. The same
+window holds for every input, so each register pin that an input reaches
+with less than the hold margin gets up to two delay cells of its own
+(HB1xp67 to HB4xp67 or BUFx2), chosen by their slack at both corners
+after legalization and kept from later repair. Generic hold repair left
+these paths alone.
+
+The repairs work to the margins below, each the difference between the
+flow's figure and sign-off's on the same layout (runs r4 and r5).
+
+.. table:: Repair margins
+
+   ================== ======= ================================================
+   Margin             Value   Derivation
+   ================== ======= ================================================
+   setup              10 ps   -1.8 ps at global routing, -9.7 ps at sign-off
+   hold               15 ps   paths at 0 ps or more in the flow read -4.8 ps
+                              at sign-off, the reset input 19 ps less
+   slew, capacitance  20%     358.5 ps routed against the 320 ps limit at SS
+   ================== ======= ================================================
 
 Each SRAM is clocked by a buffer of its own beside its clock pin, fed from
 the free-running part of the tree (never from behind a clock gate) at

@@ -428,6 +428,46 @@ proc crsic_input_delays {cells setup_margin hold_margin report_file} {
         [expr {[llength $chosen] ? [join $chosen +] : "none"}] $setup $hold]
   }
   puts $report "delay cells: $index"
+
+  # The choice above saw the new nets without wires. Once the cells are
+  # legal and every wire is estimated, each cell is chosen again by swaps
+  # alone, which leave the wires as they are: the last cell of a pin first.
+  detailed_placement
+  estimate_parasitics -placement
+  puts $report ""
+  puts $report "after legalization, with wires"
+  puts $report [format "%-56s %-4s %-42s %9s %9s" register pin cells setup_ps hold_ps]
+  foreach entry $pins {
+    lassign $entry register pin_name
+    set pin [get_pins "[$register getName]/$pin_name"]
+    set cells {}
+    set iterm [$register findITerm $pin_name]
+    while {1} {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq "" || ![string match input_delay_* [$driver getName]]} { break }
+      lappend cells $driver
+      set iterm [$driver findITerm A]
+    }
+    foreach inst $cells {
+      set best [$inst getMaster]
+      set best_score [lindex [crsic_delay_score $pin $setup_margin $hold_margin] 0]
+      foreach master $masters {
+        $inst swapMaster $master
+        set score [lindex [crsic_delay_score $pin $setup_margin $hold_margin] 0]
+        if {$score > $best_score} {
+          set best_score $score
+          set best $master
+        }
+      }
+      $inst swapMaster $best
+    }
+    lassign [crsic_delay_score $pin $setup_margin $hold_margin] score setup hold
+    puts $report [format "%-56s %-4s %-42s %9.1f %9.1f" [$register getName] $pin_name \
+        [join [lmap inst [lreverse $cells] { [$inst getMaster] getName }] +] $setup $hold]
+  }
   close $report
 
   # kept from repair once all are in, since a kept net cannot be reconnected
