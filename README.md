@@ -202,24 +202,48 @@ The test command, which continuous integration runs, is:
 
     make test
 
-It runs the model's tests, the sign-off function checks (coverage among
-them), synthesis, floorplan and placement, the early sign-off checks on
-the placed database and the floorplan check.
+It runs the model's tests, then side by side the sign-off function checks
+(lock, design, bench, coverage, mutants) and the flow through global
+placement, which runs without its timing-driven mode and is legalized
+for the early sign-off checks (lock, placement, exceptions, constrained,
+sdc) and the floorplan check (scripts/check_floorplan.py). From a clean
+checkout of commit 324a0b0 the flow half took 50 min 26 s on this
+machine (synthesis 17 min of it) and passed; the function half is given
+under Closed and open.
 
-`make` runs the flow to GDS, repairs the routed block by ECO (`make
-eco`, flow/eco.tcl, into the flow variant FLOW_VARIANT_eco) and writes
-the hand-off views of the result into build/views: GDS, abstract LEF,
-Liberty for SS, TT and FF (each written in a session with that corner
-alone), netlist, SPEF and SDC. `make signoff` adds the whole sign-off run
-on the ECO's layout (build/signoff/full) and the project's own checks
-(`make own-checks`, scripts/own_checks.sh). `make eco-trial` makes and
-reports the ECO's edits without routing them. `make synth`, `make
-floorplan`, `make place`, `make cts`, `make grt`, `make route` and `make
-finish` run the flow by stage into build/flow, and `make cases` writes
-the bench cases again.
+`make` runs the flow to GDS stage by stage (`make flow`), repairs the
+routed block by ECO (`make eco`, flow/eco.tcl, into the flow variant
+FLOW_VARIANT_eco) and writes the hand-off views of the result into
+build/views: GDS, abstract LEF, Liberty for SS, TT and FF (each written in
+a session with that corner alone), netlist, SPEF and SDC. `make signoff`
+adds the whole sign-off run on the ECO's layout (build/signoff/full) and
+the project's own checks (`make own-checks`, scripts/own_checks.sh).
+`make eco-trial` makes and reports the ECO's edits without routing them.
+`make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
+`make route` and `make finish` run single stages into build/flow, `make
+times` prints each step's wall time, and `make cases` writes the bench
+cases again.
 
-Detailed routing needs the most memory. The router keeps each batch of up
-to 1,024 clips until the batch is written back, so its memory does not
-shrink with fewer threads: its first pass peaked at 47.8 GB at eight
-threads in run r5 and used about 20 GB of swap on a 48 GB machine
-(runs/r5.rst). Give the machine 40 GB of swap or more before `make route`.
+`make flow` stamps each finished stage with a hash of its inputs'
+contents (flow/stages.sh): on a later run, every stage whose inputs are
+unchanged is kept, whatever the dates of a new checkout, and the flow
+goes on from the first stage that changed.
+
+## Host requirements
+
+Detailed routing runs alone at 14 threads and needs the most memory. The
+router keeps each batch of up to 1,024 clips until the batch is written
+back, so its memory does not shrink with fewer threads: the first pass
+peaked at 47.9 GB on run r7's layout (47.8 GB in run r5). The route stage
+stops with a plain message unless memory and swap together reach 64 GB
+(flow/route_setup.tcl, ROUTE_MEMORY_GB). On a 48 GB machine, run `make
+swap` as root first: it adds a 40 GB swap file at /var/cache/swapfile.
+The other stages run at 8 threads and need under 8 GB.
+
+The router writes the database after each pass that still has markers
+(build/flow/results/.../route_snapshots). `make route-resume` routes on
+from the last of them after a stop: the wires are kept and the
+router finds their markers again, but its schedule of passes starts anew
+(the installed OpenROAD cannot resume a pass count). A first pass takes
+about 1 h 25 min at 14 threads, and routing, ECO and a whole sign-off run
+(2 h 41 min in run r5) together take well over eight hours.
