@@ -83,6 +83,10 @@ for {set round 1} {$round <= $::env(REPAIR_HOLD_ROUNDS)} {incr round} {
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# repair and legalization moved the paths around the input delay cells
+crsic_retune_input_delays $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) \
+    $::env(REPORTS_DIR)/4_input_delay_tuned.rpt
 report_worst_slack -max > $::env(REPORTS_DIR)/4_slack_post_repair.rpt
 report_worst_slack -min >> $::env(REPORTS_DIR)/4_slack_post_repair.rpt
 report_tns >> $::env(REPORTS_DIR)/4_slack_post_repair.rpt

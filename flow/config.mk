@@ -149,6 +149,7 @@ export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_post.tcl
 
 # Repair after global routing (slew, capacitance, setup and hold with the
 # routes' parasitics). It was skipped while the tree missed setup by

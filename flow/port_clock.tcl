@@ -480,3 +480,77 @@ proc crsic_input_delays {cells setup_margin hold_margin report_file} {
   estimate_parasitics -placement
   puts "port_clock.tcl: $index input delay cells"
 }
+
+# Chooses the threshold voltage of each input delay cell again, so that
+# no cell moves and no wire changes, once repair has reshaped the paths
+# around them (at the end of the tree step and at global routing).
+proc crsic_retune_input_delays {setup_margin hold_margin report_file} {
+  set block [ord::get_db_block]
+
+  # register pin at the end of each chain of delay cells
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match input_delay_* [$inst getName]]} { continue }
+    set chain [list $inst]
+    set iterm ""
+    set next $inst
+    while {1} {
+      set net [[$next findITerm Y] getNet]
+      set load [lindex [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }] 0]
+      if {$load eq "" || ![string match input_delay_* [[$load getInst] getName]]} {
+        set iterm $load
+        break
+      }
+      set next [$load getInst]
+    }
+    if {$iterm eq ""} { continue }
+    dict lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $inst
+  }
+
+  set report [open $report_file w]
+  puts $report [format "%-64s %9s %9s %9s %9s" pin setup_ps hold_ps setup_ps hold_ps]
+  set swaps 0
+  dict for {pin_name insts} $pins {
+    set pin [get_pins $pin_name]
+    lassign [crsic_delay_score $pin $setup_margin $hold_margin] - setup_before hold_before
+
+    # every combination of flavours of the pin's cells, at most three each
+    set choices {{}}
+    foreach inst $insts {
+      regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} base
+      set flavours {}
+      foreach suffix {L R SL} {
+        set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$suffix]
+        if {$master ne "NULL" && [$master getWidth] == [[$inst getMaster] getWidth]} {
+          lappend flavours $master
+        }
+      }
+      set longer {}
+      foreach choice $choices {
+        foreach master $flavours { lappend longer [concat $choice [list $master]] }
+      }
+      set choices $longer
+      $inst setDoNotTouch 0
+    }
+    set best [lmap inst $insts { $inst getMaster }]
+    set best_score [lindex [crsic_delay_score $pin $setup_margin $hold_margin] 0]
+    foreach choice $choices {
+      foreach inst $insts master $choice { $inst swapMaster $master }
+      set score [lindex [crsic_delay_score $pin $setup_margin $hold_margin] 0]
+      if {$score > $best_score} {
+        set best_score $score
+        set best $choice
+      }
+    }
+    foreach inst $insts master $best {
+      if {$master ne [$inst getMaster]} { incr swaps }
+      $inst swapMaster $master
+      $inst setDoNotTouch 1
+    }
+    lassign [crsic_delay_score $pin $setup_margin $hold_margin] - setup hold
+    puts $report [format "%-64s %9.1f %9.1f %9.1f %9.1f" $pin_name $setup_before $hold_before $setup $hold]
+  }
+  puts $report "pins: [dict size $pins], cells swapped: $swaps"
+  close $report
+  puts "port_clock.tcl: input delay cells of [dict size $pins] pins chosen again, $swaps swapped"
+}

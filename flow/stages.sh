@@ -36,7 +36,7 @@ declare -A inputs=(
   [floorplan]="flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl"
   [place]="flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl"
   [cts]="flow/clock_tree.tcl flow/clock_gates.tcl flow/port_clock.tcl flow/clock_repair.tcl flow/sram_clock.tcl flow/hold_cells.tcl flow/cell_padding.tcl"
-  [grt]="flow/global_route.tcl flow/hold_cells.tcl flow/cell_padding.tcl"
+  [grt]="flow/global_route.tcl flow/global_route_post.tcl flow/port_clock.tcl flow/hold_cells.tcl flow/cell_padding.tcl"
   [route]="flow/route_setup.tcl"
   [finish]="flow/final_report.tcl"
 )
