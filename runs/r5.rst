@@ -258,4 +258,7 @@ cycles.
 6 Not run
 =========
 
-The hand-off views were not written from this layout.
+The hand-off views were not written from this layout when this record
+was made. They were written and checked later (`make views
+FLOW_VARIANT=r4`, runs/r6.rst section 5) and were lost with the build
+folder.
