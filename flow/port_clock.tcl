@@ -216,19 +216,6 @@ proc crsic_mean_arrival {insts pin_name} {
   return [expr {$sum / $n}]
 }
 
-proc crsic_register_mean {} {
-  set sum 0.0
-  set n 0
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-    set a [crsic_pin_arrival $pin]
-    if {$a eq ""} { continue }
-    set sum [expr {$sum + $a}]
-    incr n
-  }
-  if {!$n} { error "port_clock.tcl: no register clock arrival found" }
-  return [expr {$sum / $n}]
-}
-
 # Buffer outputs of the free-running tree, {net arrival x y}, without the
 # port nodes' own branches.
 proc crsic_tree_nets {clock_port skip} {
@@ -273,7 +260,7 @@ proc crsic_balance_port_nodes {nodes clock_port report_file} {
 
   set skip [dict create]
   foreach entry $nodes { dict set skip [[lindex $entry 0] getName] 1 }
-  set target [crsic_register_mean]
+  set target [lindex [crsic_register_mean] 0]
   set candidates [crsic_tree_nets $clock_port $skip]
   if {![llength $candidates]} { error "port_clock.tcl: no clock tree buffer found" }
 
@@ -316,7 +303,7 @@ proc crsic_balance_port_nodes {nodes clock_port report_file} {
 # port registers' arrival against the mean of all registers
 proc crsic_port_spread {port_registers} {
   set block [ord::get_db_block]
-  set mean [crsic_register_mean]
+  set mean [lindex [crsic_register_mean] 0]
   set offsets {}
   dict for {name kind} $port_registers {
     set a [crsic_pin_arrival [get_pins "$name/CLK"]]

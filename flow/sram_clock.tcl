@@ -15,11 +15,8 @@ proc crsic_pin_arrival {pin} {
   return $a
 }
 
-proc crsic_hang_srams {pins clock_port lead_ps report_file} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-
-  # registers' mean clock arrival
+# registers' mean clock arrival (ps) and their count
+proc crsic_register_mean {} {
   set sum 0.0
   set n 0
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
@@ -29,7 +26,13 @@ proc crsic_hang_srams {pins clock_port lead_ps report_file} {
     incr n
   }
   if {$n == 0} { error "sram_clock.tcl: no register clock arrival found" }
-  set mean [expr {$sum / $n}]
+  return [list [expr {$sum / $n}] $n]
+}
+
+proc crsic_hang_srams {pins clock_port lead_ps report_file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [crsic_register_mean] mean n
   set target [expr {$mean - $lead_ps}]
 
   # Buffers of the free-running tree: from the clock port through buffers
