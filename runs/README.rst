@@ -17,20 +17,22 @@ each run is the .rst file of its name, with its layout picture.
 
 .. table:: Runs
 
-   ===== ============ ========== ========= ========== ========== ======== ===== ===========
-   Run   Stage        WNS (ps)   TNS (ns)  Hold (ps)  Overflow   DRC      Cells Area (um2)
-   ===== ============ ========== ========= ========== ========== ======== ===== ===========
-   p1    placement    -253.3     -540.6    not run    not run    not run  227.9k 41,679
-   p2    placement    +0.04      0         not run    not run    not run  199.2k 39,505
-   r1    route, it. 0 -152.4     -92.5     -161.2     0          55,694   227.9k 42,566
-   r2    clock tree   -130.7     -44.3     -100.9     not run    not run  225.6k 42,142
-   r3    global route -213.5     -22.6     +6.4       0          not run  223.5k not run
-   r4    route, 70%   -1.8       -0.004    -2.0       0          16,915   233.7k 42,905
-   r5    GDS          -9.7       -0.018    -21.2      0          5,004    233.7k 42,905
-   r6    ECO to GDS   -20.5      -0.020    -23.1      not run    6,452    233.8k not run
-   r7    global route -1.8       -0.006    +10.0      0          not run  212.0k 41,289
-   r8    clock tree   -38.5      -0.441    +6.7       not run    not run  213.3k 41,226
-   ===== ============ ========== ========= ========== ========== ======== ===== ===========
+   ===== ============ ========== ========= ========== ========== ======== ======== ===========
+   Run   Stage        WNS (ps)   TNS (ns)  Hold (ps)  Overflow   DRC      Cells    Area (um2)
+   ===== ============ ========== ========= ========== ========== ======== ======== ===========
+   p1    placement    -253.3     -540.6    not run    not run    not run  227.9k   41,679
+   p2    placement    +0.04      0         not run    not run    not run  199.2k   39,505
+   r1    route, it. 0 -152.4     -92.5     -161.2     0          55,694   227.9k   42,566
+   r2    clock tree   -130.7     -44.3     -100.9     not run    not run  225.6k   42,142
+   r3    global route -213.5     -22.6     +6.4       0          not run  223.5k   not run
+   r4    route, 70%   -1.8       -0.004    -2.0       0          16,915   233.7k   42,905
+   r5    GDS          -9.7       -0.018    -21.2      0          5,004    233.7k   42,905
+   r6    ECO to GDS   -20.5      -0.020    -23.1      not run    6,452    233.8k   not run
+   r7    route, it. 0 -1.8       -0.006    +10.0      0          47,728   212.0k   41,289
+   r8    clock tree   -38.5      -0.441    +6.7       not run    not run  213.3k   41,226
+   r9    clock tree   -8.1       -0.016    -20.0      not run    not run  not run  not run
+   r10   global route -18.0      -0.169    +15.0      0          not run  218.4k   43,017
+   ===== ============ ========== ========= ========== ========== ======== ======== ===========
 
 Cells are the placed standard cells without taps and fill. Area is the
 flow's design area (standard cells and macros); for r2 and r4 it is the
@@ -51,7 +53,15 @@ figures are the flow's at global routing, hold at the fast corner, and
 its area is the cell area of the Vt census and the SRAMs. r8 placed
 r7's floorplan again with chains that end on output-port registers and
 built the tree with HB1xp67 as the only free delay cell (runs/r7.rst
-section 5); its figures are the flow's after the tree. r3's cell count after
+section 5); its figures are the flow's after the tree. r7's global-route
+database was later taken through one pass of the detailed router
+(runs/r9.rst section 2): its DRC count is the router's markers after
+that pass. r9 and r10 built the tree again on r8's placement with clock
+gates copied by location, port registers on clock nodes of their own
+and, in r10, delay cells on the input paths and padding (runs/r9.rst,
+runs/r10.rst); r9's figures are the flow's after the tree, r10's at
+global routing, read again from its saved database, and r10's area is
+the flow's design area, taps included. r3's cell count after
 the tree is the
 detailed placer's count less the taps; its placed figures were +2.1 ps,
 195.6k cells and 39,291 um2.

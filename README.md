@@ -18,45 +18,43 @@ copies.
 
 ![Run r5 after detailed routing and fill](runs/r5_route.png)
 
-The block is **not signed off**. Run r5 took run r4's global-route
-database (RTL a2d62f8, flow commit 484e510) through two passes of the
-detailed router, fill and GDS (runs/r5.rst). The whole sign-off run on
-that layout (`signoff run signoff/crsic.toml -D variant=r4 --record`,
-recorded in runs/signoff.csv) ends in SIGNOFF FAIL: 20 checks pass;
-routing fails (3,264 markers of the router's checker, 257 shorts) and
-rtl failed on registers that synthesis merged or dropped, which now
-stand under [[retimed]] (rtl then passes, in a run of its own); size,
-drc, lvs, slack, clocks and electrical are open with their pending rows.
-Setup misses by 9.7 ps at SS in four filter paths, hold by up to 21.2 ps
-on the reset input, four data pins and 14 clock pins exceed their slew
-limits, one port register misses the port skew limit, DRC finds 56
-markers in the windows it sampled, LVS finds 132 shorts, and IR drop
-passes at 0.91%. An ECO round on that database (run r6, flow/eco.tcl,
-runs/r6.rst) removed the data slew misses and rebuilt the far clock
-branches, but moved the setup miss to the reset input (-20.5 ps at SS in
-the flow's final report) and left a hold miss of -23.1 ps at FF beside a
-new clock buffer, with 6,452 router markers. Sign-off on run r6 did not
-finish before the machine was replaced, and the build folder with the
-databases of runs r5 and r6 was lost. Run r5's layout stays the best
-routed layout of record, and its figures are those of commit eeb338e.
+The block is **not signed off**. The figures of record come from run r5
+(RTL a2d62f8, flow of commit 484e510), the only routed layout: run r4's
+global-route database after two passes of the detailed router, fill and
+GDS (runs/r5.rst). The whole sign-off run on that layout (`signoff run
+signoff/crsic.toml -D variant=r4 --record`, commit eeb338e, recorded in
+runs/signoff.csv) ends in SIGNOFF FAIL: setup misses by 9.7 ps at SS in
+four filter paths, hold by up to 21.2 ps on the reset input, four data
+pins and 14 clock pins exceed their slew limits, one port register
+misses the port skew limit, the router's checker finds 3,264 markers and
+257 shorts, DRC 56 markers in the windows it sampled and LVS 132 shorts,
+and IR drop passes at 0.91%. Its databases were lost with an earlier
+build folder.
 
-Run r7 (runs/r7.rst) takes the frozen RTL through global routing with
-scan chains stitched by clock domain and the HB1xp67 and HB2xp67 delay
-cells free for hold repair. It needs 8,448 hold buffers after the tree
-where run r4 needed 29,337, and reaches global routing with 211,975
-cells (r4: 233,714), no overflow, setup -1.77 ps (TNS -5.74 ps) and no
-hold miss. It has not been routed in detail. Run r8 built the tree
-again with the flow of commit 630ffd9: every scan chain ends on an
-output-port register, so no chain end joins the port registers (two of
-r7's lay outside the port skew limit), and HB1xp67 is the only free
-delay cell, which kept setup after the tree at -38.5 ps (r7: -48.9 ps,
-r8 with HB2xp67: -119.3 ps) with 10,926 hold buffers. r8's port
-registers still spread from -61.9 to +36.8 ps at SS.
+The flow has since changed at the causes of those misses, and its newest
+layout (run r10, runs/r10.rst, flow of commit 1a5bcb8 on run r8's
+placement) has reached global routing but not detailed routing:
 
-The figures below come from runs r3 to r5 (flow settings of commit
-484e510) unless a row names another run; run r6 used the ECO of commit
-90c1f41, run r7 the flow of commit e6f6426 and run r8 that of commit
-630ffd9.
+* Clock tree (commit 18c95af): each clock gate is copied for every group
+  of at most 24 nearby flops (1,597 copies of 269 gates), so that gated
+  branches are one level deep; the 431 port registers hang on clock
+  nodes of their own, balanced to the registers' mean arrival (-22.2 to
+  +21.2 ps at SS in r10; r8 missed the 45.2 ps limit); the reset
+  register stands beside rst_n; and the input paths get delay cells of
+  their own (281 on 141 pins), which hold repair did not provide. Hold
+  repair keeps setup (7,555 buffers in r10, 10,926 in r8).
+* Margins from the flow-to-sign-off differences of runs r4 and r5:
+  setup 10 ps, hold 15 ps, slew and capacitance 20%.
+* Router: one pass on run r7's global-route database (1 h 23 min at 14
+  threads, 47.9 GB) left 47,728 markers; the scan flop and seven complex
+  gates carried them far above the common cells, and are padded by a site
+  on each side since commit 6f0580e (runs/r9.rst).
+* The route stage runs alone at 14 threads, checks memory and swap
+  before it starts, writes a snapshot after each pass and can resume
+  from it; `make` keeps every stage whose inputs' contents are unchanged.
+* Sign-off configuration: [[retimed]] lists the 56 register families that
+  the rtl check finds without a partner, in place of whole families (rtl
+  passes on run r7's routed database, commit 03c69a3).
 
 ## RTL freeze
 
@@ -102,77 +100,69 @@ only a typical view.
 | Outline | 1.4:1, 54% at floorplan | die 314.118 x 224.370 um (1.400), 53.9% at floorplan | run r3 |
 | Signal layers | M1 to M7 | M2 to M7 routed (1,393 um on M7, none above), 5,004 router markers | run r5 |
 | Static IR drop per rail | <= 3% | 0.90% VDD, 0.91% VSS (estimate) | run r5, sign-off |
-| Planned size | 50,000 cells (limit 150,000) | 183,700 without buffers and ties (194,850 synthesized) in r1; 198,079 synthesized in r3 | runs r1, r3 |
+| Planned size | 200,000 cells (locked plan 400,000; size allows 1.5 times) | 198,070 synthesized, size passes | run r8's netlist, commit f3d719d |
+| Port registers near their mean | within 45.2 ps at SS | 52.4 ps (r5, sign-off); -23.1 to +25.2 ps in run r10 at global routing (clock report, placement estimate of the wires) | runs r5, r10 |
 
 ## Closed and open
 
 Closed:
 
-* `signoff run signoff/crsic.toml --only lock,design,bench,coverage,mutants`
-  on the frozen RTL (see RTL freeze). gatesim passed all ten runs from
-  every start on run r1's synthesized netlist; it has not run on the
-  frozen RTL's netlist.
-* `signoff run --early` on run r4's global-route database (lock,
-  placement and the constraints' checks; see runs/r4.rst).
-* On run r1's databases, by `signoff run` with --only: structure and
-  equiv on the tree database, and placement, macros and crossings on the
-  global route database.
-* The project's own checks: the four-state reset simulation
-  (scripts/reset_sim.sh, RESET-X PASS), the mutant proof
-  (scripts/mutant_equiv.sh), the scan shift simulation through all 16
-  chains of run r1's placed netlist (SCAN-SHIFT PASS), and the floorplan
-  check on the placed database (PASS). On run r4's global-route database,
-  the Vt census (SLVT 8.0%, RVT 71.5% of cells) and the clock report
-  (port registers -44.0 to +44.8 ps around the mean at the slow corner,
-  within 5% of the period) passes. On run r5's final database the Vt
-  census (SLVT 8.0%, RVT 71.5% of cells), utilization (cells and SRAMs
-  62.7% of the core), the scan shift simulation through all 16 chains
-  and the clock report (mean insertion 465.0 ps at SS) pass.
-* The hand-off views of run r5's layout (`make views FLOW_VARIANT=r4`):
-  GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, all checked
-  by flow/views.tcl.
-* On run r7's databases: the scan shift simulation through all 16 chains
-  of the tree database (SCAN-SHIFT PASS), and `signoff run --early` on
-  the global-route database (lock, placement, exceptions, constrained
-  and sdc pass).
-* The whole sign-off run on run r5's layout: lock, design, bench,
-  coverage, mutants, gatesim, equiv, structure, crossings, placement,
-  macros, grid, power, ir, parasitics, corners, sdc, constrained,
-  exceptions and goals pass, antenna is N/A (the kit has no antenna
-  rules). rtl passes with the [[retimed]] list (`--only rtl`, 1,394 of
-  87,287 compare points on 20,000 random cycles).
+* `make test` (continuous integration) from a clean checkout of commit
+  546d14d: model tests, `signoff run --only lock,design,bench,coverage,mutants`
+  (99.6% of lines and 98.0% of branches covered on the frozen RTL at
+  freeze; mutants 29 of 30 and 20 of 20, the survivor proved equivalent
+  by scripts/mutant_equiv.sh), the flow through global placement, the
+  early checks and the floorplan check.
+* `signoff run --only lock,size` on run r8's synthesized netlist:
+  198,070 cells against the locked plan of 400,000.
+* `signoff run --only rtl` on run r7's first routed database with the
+  narrowed [[retimed]] list: 7 of 7 items (851 of 95,870 compare points
+  on 20,000 random cycles).
+* `signoff run --early` on the global-route databases of runs r4, r7
+  and r10 (lock and placement; on r7 also exceptions, constrained and
+  sdc).
+* The clock report (scripts/clock_report.tcl), which now fails when a
+  port register lies more than 45.2 ps from the port registers' mean
+  (seen failing on run r8's tree: +78.4 ps), passes on run r10's
+  global-route database. The route stage's memory check was seen failing
+  when asked for more than the machine has.
+* On run r5's layout, the whole sign-off run's passing checks (lock,
+  design, bench, coverage, mutants, gatesim, equiv, structure, crossings,
+  placement, macros, grid, power, ir, parasitics, corners, sdc,
+  constrained, exceptions, goals; antenna N/A), the Vt census (SLVT 8.0%,
+  RVT 71.5%), utilization (62.7% of the core), the scan shift simulation
+  through all 16 chains and the hand-off views (since lost with the build
+  folder). The four-state reset simulation (scripts/reset_sim.sh) passes
+  on the RTL.
 
 Open:
 
-* Detailed routing, GDS and the whole sign-off run of a layout built by
-  the flow of commit 630ffd9 (run r7 reached global routing). Sign-off
-  on run r6's ECO layout was not finished, and the second ECO round
-  that it called for was not run (runs/r6.rst).
-* Routing: 5,004 router markers after two passes (278 shorts); sign-off's
-  routing check finds 3,264 markers and 257 shorts, DRC finds 56 markers
-  in five rules in 148 of 736 sampled windows, and LVS finds 132 shorts.
-  More router passes are needed (runs/r5.rst).
-* Setup: four filter paths miss by up to 9.7 ps at SS (TNS -17.6 ps).
-* Slew: four pins over the 320 ps limit at SS, worst 358.5 ps.
-* Clocks: 14 clock pins at up to 170.1 ps of slew at TT (limit 60 ps),
-  and u_filter.old_res_0[9] 52.4 ps from the port registers' mean at SS
-  (limit 45.2 ps). That register drives no port of its own, so it most
-  likely counts as the last flop of a scan chain; run r5's database was
-  lost before this could be read. The tree builder now buffers its wires
-  every 60 um (CTS_BUF_DISTANCE, from commit 52d1105), against the 145 um
-  nets behind those 14 pins; no routed layout has measured it yet.
-* Hold: rst_n into u_reset.port_reset_n misses by 21.2 ps at SS, 11.5 at
-  TT and 12.1 at FF, and two filter paths by 4.8 and 0.1 ps at FF; the
-  flow's repair left the reset path at -1.95 ps at global route
-  (RSZ-0064).
-* Clock tree: the port registers lie -46.8 to +51.1 ps around the mean
-  at SS in run r7's tree and -61.9 to +36.8 ps in run r8's (limit 45.2
-  ps). r7's two outliers were scan chain ends, r8's are egress
-  registers clocked early, which only the ECO repairs so far. The clock
-  gates are clocked up to about 290 ps before their registers, which
-  makes their enables the worst paths after the tree, and hold repair
-  after the tree costs 40 ps or more of setup.
-* The cell count, about four times the planned 50,000 (signoff/pending).
+* Detailed routing, GDS, ECO and the whole sign-off run of a layout from
+  the current flow. Run r10's global-route database (flow of commit
+  1a5bcb8) is kept for it; its worst setup at global routing is -18.0 ps
+  (TNS -168.9 ps), all on in_data registers through their delay cells,
+  with no overflow and hold at +15.0 ps (runs/r10.rst).
+* Routing of record (run r5): 3,264 checker markers and 257 shorts, DRC
+  56 markers in five rules in 148 of 736 sampled windows, LVS 132
+  shorts. The padding against the first pass's markers (commit 6f0580e)
+  is not yet measured by a router pass.
+* Setup of record: four filter paths miss by up to 9.7 ps at SS (run r5).
+  In run r10 at global routing the ten worst setup endpoints are all
+  in_data registers (down to -5.7 ps), and the filter's squaring stage is
+  not among them; the RTL is unchanged.
+* Hold of record: rst_n into its port register, -21.2 ps at SS (run r5).
+  The flow now places that register beside the pin with its own delay
+  cells; not yet measured at sign-off.
+* Slew of record: four data pins up to 358.5 ps at SS (limit 320) and 14
+  clock pins up to 170.1 ps at TT (limit 60), run r5. Global routing now
+  repairs with a 20% margin and the tree buffers its wires every 60 um;
+  neither is measured on a routed layout yet.
+* Port skew of record: 52.4 ps at SS (run r5, limit 45.2 ps).
+* The clock gates' enables: copying the gates costs up to 617 ps on
+  their enables before repair (run r9), which setup repair takes back.
+* Leakage recovery, the Vt census of a recovered layout, the hand-off
+  views of a new layout (the shift mode's SDC is not yet written as a
+  view) and release 1.0.
 
 ## Layout of the repository
 
@@ -207,9 +197,11 @@ It runs the model's tests, then side by side the sign-off function checks
 placement, which runs without its timing-driven mode and is legalized
 for the early sign-off checks (lock, placement, exceptions, constrained,
 sdc) and the floorplan check (scripts/check_floorplan.py). From a clean
-checkout of commit 324a0b0 the flow half took 50 min 26 s on this
-machine (synthesis 17 min of it) and passed; the function half is given
-under Closed and open.
+checkout of commit 546d14d, with an empty environment and home folder,
+`.ci/run` passed in 43 min 6 s on this 15-core machine beside a global
+route at eight threads (earlier, with placement in its timing mode and
+the function checks first: 83 to 87 min). Synthesis takes 17 minutes of
+it, so the aim of 20 minutes is not reached.
 
 `make` runs the flow to GDS stage by stage (`make flow`), repairs the
 routed block by ECO (`make eco`, flow/eco.tcl, into the flow variant
