@@ -33,7 +33,10 @@ build folder.
 
 The flow has since changed at the causes of those misses, and its newest
 layout (run r10, runs/r10.rst, flow of commit 1a5bcb8 on run r8's
-placement) has reached global routing but not detailed routing:
+placement) has reached global routing but not detailed routing, with no
+overflow, hold at +15.0 ps at FF and setup at -18.0 ps at SS (TNS
+-168.9 ps), all of it on the ingress registers' input paths (flow's
+figures with global-route parasitics):
 
 * Clock tree (commit 18c95af): each clock gate is copied for every group
   of at most 24 nearby flops (1,597 copies of 269 gates), so that gated
