@@ -64,25 +64,26 @@ proc crsic_centroid {iterms} {
   return [list [expr {$sx / $n}] [expr {$sy / $n}]]
 }
 
-# Drives $iterms from a new copy of $gate placed at their centroid, with
-# the same clock, enable and test enable. Returns the copy.
-proc crsic_clone_gate {gate iterms name} {
+# A new clock node: an instance of $master with its inputs on the nets of
+# $inputs (pin -> net), and its $output pin on a new clock net that takes
+# over $iterms, placed at their centroid. Returns the instance.
+proc crsic_clock_node {master name inputs output net_name iterms} {
   set block [ord::get_db_block]
-  set clone [odb::dbInst_create $block [$gate getMaster] $name]
-  foreach pin {CLK ENA SE} {
-    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  set node [odb::dbInst_create $block $master $name]
+  dict for {pin net} $inputs {
+    [$node findITerm $pin] connect $net
   }
-  set net [odb::dbNet_create $block "${name}_gclk"]
+  set net [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
-  [$clone findITerm GCLK] connect $net
+  [$node findITerm $output] connect $net
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $net
   }
   lassign [crsic_centroid $iterms] x y
-  $clone setLocation $x $y
-  $clone setPlacementStatus PLACED
-  return $clone
+  $node setLocation $x $y
+  $node setPlacementStatus PLACED
+  return $node
 }
 
 proc crsic_clone_clock_gates {limit port_registers report_file} {
@@ -131,7 +132,10 @@ proc crsic_clone_clock_gates {limit port_registers report_file} {
         $gate setLocation $x $y
         set owner $gate
       } else {
-        set owner [crsic_clone_gate $gate $part "[$gate getName]_clone_$index"]
+        set name "[$gate getName]_clone_$index"
+        set inputs [dict create]
+        foreach pin {CLK ENA SE} { dict set inputs $pin [[$gate findITerm $pin] getNet] }
+        set owner [crsic_clock_node [$gate getMaster] $name $inputs GCLK ${name}_gclk $part]
         incr clones
       }
       if {$kind ne "logic"} {

@@ -37,7 +37,6 @@ puts $report [format "port registers %d: %+.1f to %+.1f ps around the registers'
 close $report
 
 # SRAM clock pins onto the register tree (set aside in clock_tree.tcl)
-estimate_parasitics -placement
 crsic_hang_srams $::crsic_sram_clock_pins clk $::env(SRAM_CLOCK_LEAD) \
     $::env(REPORTS_DIR)/4_sram_clock.rpt
 

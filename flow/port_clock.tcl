@@ -133,18 +133,7 @@ proc crsic_port_buffers {clock_port port_registers limit buffer_cell} {
   dict for {kind iterms} $groups {
     foreach part [crsic_split_by_location $iterms $limit] {
       set name "port_clk_tap_$index"
-      set buffer [odb::dbInst_create $block $master $name]
-      [$buffer findITerm A] connect $clock_net
-      set net [odb::dbNet_create $block "${name}_net"]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-      foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $net
-      }
-      lassign [crsic_centroid $part] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      set buffer [crsic_clock_node $master $name [dict create A $clock_net] Y ${name}_net $part]
       odb::dbStringProperty_create $buffer crsic_port_clock $kind
       incr index
     }
@@ -216,39 +205,6 @@ proc crsic_mean_arrival {insts pin_name} {
   return [expr {$sum / $n}]
 }
 
-# Buffer outputs of the free-running tree, {net arrival x y}, without the
-# port nodes' own branches.
-proc crsic_tree_nets {clock_port skip} {
-  set block [ord::get_db_block]
-  set found {}
-  set seen [dict create]
-  set front [list [[$block findBTerm $clock_port] getNet]]
-  while {[llength $front]} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    if {[dict exists $seen [$net getName]]} { continue }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      set inst [$iterm getInst]
-      if {[dict exists $skip [$inst getName]]} { continue }
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(BUF|INV)} $master]} { continue }
-      set output [$inst findITerm Y]
-      if {[$output getNet] eq "NULL"} { continue }
-      if {[string match BUF* $master]} {
-        set a [crsic_pin_arrival [get_pins "[$inst getName]/Y"]]
-        if {$a ne ""} {
-          lassign [$inst getLocation] x y
-          lappend found [list [$output getNet] $a $x $y]
-        }
-      }
-      lappend front [$output getNet]
-    }
-  }
-  return $found
-}
-
 # Moves each node's input to the tree net that brings its registers to
 # the mean arrival of all registers. The wire to the node is estimated at
 # wire_ps_per_um, and a net farther than reach_um costs 1 ps per um more.
@@ -258,10 +214,8 @@ proc crsic_balance_port_nodes {nodes clock_port report_file} {
   set wire_ps_per_um 0.3
   set reach_um 30.0
 
-  set skip [dict create]
-  foreach entry $nodes { dict set skip [[lindex $entry 0] getName] 1 }
   set target [lindex [crsic_register_mean] 0]
-  set candidates [crsic_tree_nets $clock_port $skip]
+  set candidates [crsic_tree_nets $clock_port]
   if {![llength $candidates]} { error "port_clock.tcl: no clock tree buffer found" }
 
   set report [open $report_file w]

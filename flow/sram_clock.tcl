@@ -29,41 +29,48 @@ proc crsic_register_mean {} {
   return [list [expr {$sum / $n}] $n]
 }
 
+# Buffer outputs of the free-running tree, {net arrival x y name}: from
+# the clock port through buffers and inverters only, leaving out the port
+# clock nodes' own branches (port_clock.tcl). A branch behind a clock gate
+# would clock its loads only while that gate is enabled.
+proc crsic_tree_nets {clock_port} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen [dict create]
+  set front [list [[$block findBTerm $clock_port] getNet]]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV)} $master]} { continue }
+      if {[odb::dbStringProperty_find $inst crsic_port_clock] ne "NULL"} { continue }
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} { continue }
+      if {[string match BUF* $master]} {
+        set a [crsic_pin_arrival [get_pins "[$inst getName]/Y"]]
+        if {$a ne ""} {
+          lassign [$inst getLocation] x y
+          lappend found [list [$output getNet] $a $x $y [$inst getName]]
+        }
+      }
+      lappend front [$output getNet]
+    }
+  }
+  return $found
+}
+
 proc crsic_hang_srams {pins clock_port lead_ps report_file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [crsic_register_mean] mean n
   set target [expr {$mean - $lead_ps}]
 
-  # Buffers of the free-running tree: from the clock port through buffers
-  # and inverters only. A branch behind a clock gate would clock the SRAM
-  # only while that gate is enabled.
-  set candidates {}
-  set visited [dict create]
-  set front [list [[$block findBTerm $clock_port] getNet]]
-  while {[llength $front] > 0} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    if {[dict exists $visited [$net getName]]} { continue }
-    dict set visited [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} { continue }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![string match {BUF*} $master] && ![string match {INV*} $master]} { continue }
-      if {[string match port_clk_tap_* [$inst getName]]} { continue }
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} { continue }
-        set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
-        set a [crsic_pin_arrival $pin]
-        if {$a ne "" && ![string match INV* $master]} {
-          lassign [$inst getLocation] x y
-          lappend candidates [list [$output getNet] $a $x $y [$inst getName]]
-        }
-        lappend front [$output getNet]
-      }
-    }
-  }
+  set candidates [crsic_tree_nets $clock_port]
   if {[llength $candidates] == 0} { error "sram_clock.tcl: no clock tree buffer found" }
 
   set fh [open $report_file w]
