@@ -36,12 +36,13 @@ OBJECTS = $(WORK_HOME)/objects/asap7/crsic/$(FLOW_VARIANT)
 
 .DEFAULT_GOAL := all
 
-# 'make' runs the flow to GDS, repairs the routed block by ECO and writes
-# the hand-off views of the result
+# 'make' runs the flow to GDS, repairs the routed block by ECO, recovers
+# leakage by Vt swaps and writes the hand-off views of the result
 .PHONY: all
 all: flow
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory recover
+	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RECOVER_VARIANT)
 
 # The stages run one by one, each stamped with its inputs' contents when
 # it ends. A stage whose stamp still matches is kept, whatever the dates
@@ -156,6 +157,8 @@ eco-trial:
 		CORNERS="slow fast typical" ECO_TRIAL=1 \
 		ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_REPORTS_DIR=$(ECO_REPORTS)
 
+include flow/recover.mk
+
 # ---------------------------------------------------------------------------
 # Checks and pictures
 # ---------------------------------------------------------------------------
@@ -198,7 +201,7 @@ clean-flow:
 # (flow/legalize.tcl) follows, because cells of a global placement still
 # lie in the macro halos.
 SIGNOFF  = signoff run signoff/crsic.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES)
-SIGNOFF_FINAL = signoff run signoff/crsic.toml -D variant=$(ECO_VARIANT) -j $(NUM_CORES)
+SIGNOFF_FINAL = signoff run signoff/crsic.toml -D variant=$(RECOVER_VARIANT) -j $(NUM_CORES)
 PLACED   = $(RESULTS)/3_place.odb
 CI_PLACED = $(RESULTS)/3_ci_place.odb
 
@@ -244,10 +247,10 @@ early:
 signoff: all
 	status=0; \
 	$(SIGNOFF_FINAL) --out build/signoff/full || status=1; \
-	RESULTS=$(ECO_RESULTS) scripts/own_checks.sh || status=1; \
+	RESULTS=$(RECOVER_RESULTS) scripts/own_checks.sh || status=1; \
 	exit $$status
 
 own-checks:
-	RESULTS=$(ECO_RESULTS) scripts/own_checks.sh
+	RESULTS=$(RECOVER_RESULTS) scripts/own_checks.sh
 
 include flow/views.mk

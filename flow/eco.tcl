@@ -4,7 +4,11 @@
 # ===========================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+source [file join [file dirname [info script]] .. scripts load_design.tcl]
+set eco_stage [census_setting ECO_STAGE 6_final]
+load_design $eco_stage.odb $eco_stage.sdc
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
 
 set eco_dir     $::env(ECO_RESULTS_DIR)
 set eco_reports $::env(ECO_REPORTS_DIR)
@@ -44,8 +48,14 @@ read_sdc $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] free_scan_enable.tcl]
 
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+# A trial on the global-route database (ECO_STAGE=5_1_grt) reads the
+# global routes' estimate instead.
+if {$eco_stage eq "6_final"} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} else {
+  estimate_parasitics -global_routing
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -67,35 +77,175 @@ proc eco_timing {title} {
 eco_timing "before the edits"
 
 # ---------------------------------------------------------------------------
-# State before the edits
+# Vt swaps
 # ---------------------------------------------------------------------------
-# Fill goes first, so that new and resized cells find room. Every other
-# instance is recorded with its master, place and connections, so that the
-# nets whose pins change can be found afterwards.
-set block [ord::get_db_block]
-remove_fillers
+# Setup and hold misses are first repaired by swapping cells of their data
+# paths to a faster or slower Vt of the same footprint. The flavours share
+# every LEF shape (scripts/vt_masters.tcl), so the wires stay as they are.
+# The clock network keeps its masters. One flavour step is taken to change
+# a cell's delay by a quarter, and each pass swaps the slowest cells of a
+# path until that covers its deficit.
+set swap_share  0.25
+set swap_passes 8
+set setup_checks [list [list slow max $::env(ECO_SETUP_MARGIN)]]
+set hold_checks  {}
+foreach corner {fast typical} {
+  lappend hold_checks [list $corner min $::env(ECO_HOLD_MARGIN)]
+}
 
-proc eco_instance_state {inst} {
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      lappend pins [[$iterm getMTerm] getName] [$net getName]
+set network [census_clock_network $block clk]
+array set clock_cell {}
+foreach group {buffers loads gates other} {
+  foreach inst [dict get $network $group] {
+    set clock_cell([$inst getName]) 1
+  }
+}
+
+proc eco_ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+# data path cells with their delays on the path
+proc eco_path_cells {end} {
+  set cells [dict create]
+  set previous ""
+  set previous_arrival 0.0
+  foreach point [get_property $end points] {
+    set arrival [eco_ps [$point arrival]]
+    set iterm [sta::sta_to_db_pin [$point pin]]
+    set name [expr {$iterm eq "NULL" ? "" : [[$iterm getInst] getName]}]
+    if {$name ne "" && $name eq $previous && ![info exists ::clock_cell($name)]} {
+      dict set cells $name [expr {$arrival - $previous_arrival}]
+    }
+    set previous $name
+    set previous_arrival $arrival
+  }
+  return $cells
+}
+
+# endpoints under their margins, as corner check pin -> slack
+proc eco_misses {checks} {
+  set misses [dict create]
+  foreach check $checks {
+    lassign $check corner min_max margin
+    foreach end [find_timing_paths -path_delay $min_max -scenes $corner \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
+      dict set misses "$corner $min_max [get_full_name [$end pin]]" [eco_ps [$end slack]]
     }
   }
-  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+  return $misses
 }
 
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [eco_instance_state $inst]
+# Swaps for every endpoint under its margin, in one direction. Returns
+# instance -> new master.
+proc eco_choose_swaps {checks direction} {
+  set chosen [dict create]
+  foreach check $checks {
+    lassign $check corner min_max margin
+    foreach end [find_timing_paths -path_delay $min_max -scenes $corner \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
+      set deficit [expr {$margin - [eco_ps [$end slack]]}]
+      set gain 0.0
+      set cells [eco_path_cells $end]
+      foreach {name delay} [lsort -stride 2 -index 1 -real -decreasing $cells] {
+        if {$gain >= $deficit} break
+        if {[dict exists $chosen $name]} {
+          set gain [expr {$gain + $::swap_share * $delay}]
+          continue
+        }
+        set inst [$::block findInst $name]
+        set twin [census_vt_twin [[$inst getMaster] getName] $direction]
+        if {$twin eq ""} continue
+        dict set chosen $name $twin
+        set gain [expr {$gain + $::swap_share * $delay}]
+      }
+    }
+  }
+  return $chosen
 }
-eco_note "instances before the edits: [array size before]"
 
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-if {!$::env(ECO_TRIAL)} {
-  global_route -start_incremental
+# The input delay cells are marked dont_touch against the flow's repairs,
+# so the mark is lifted for the swap alone.
+array set sta_cell {}
+foreach cell [get_cells *] {
+  set sta_cell([[sta::sta_to_db_inst $cell] getName]) $cell
 }
+
+proc eco_swap {name master} {
+  set inst [$::block findInst $name]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $::sta_cell($name) $master
+  $inst setDoNotTouch $kept
+}
+
+# Swaps that moved an endpoint of the other check under its margin, or
+# further under it, are taken back: every swap of the pass on that
+# endpoint's data path.
+proc eco_undo_swaps {swaps checks before} {
+  set undone 0
+  foreach check $checks {
+    lassign $check corner min_max margin
+    foreach end [find_timing_paths -path_delay $min_max -scenes $corner \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin] {
+      set key "$corner $min_max [get_full_name [$end pin]]"
+      set floor [expr {[dict exists $before $key] ? min($margin, [dict get $before $key]) : $margin}]
+      if {[eco_ps [$end slack]] >= $floor - 0.1} continue
+      foreach name [dict keys [eco_path_cells $end]] {
+        if {![dict exists $swaps $name]} continue
+        eco_swap $name [lindex [dict get $swaps $name] 0]
+        dict unset swaps $name
+        incr undone
+      }
+    }
+  }
+  return [list $undone $swaps]
+}
+
+set swapped [dict create]
+foreach {title checks others direction} [list \
+    setup $setup_checks $hold_checks faster \
+    hold $hold_checks $setup_checks slower] {
+  eco_note "\n== Vt swaps for $title"
+  for {set pass 1} {$pass <= $swap_passes} {incr pass} {
+    set chosen [eco_choose_swaps $checks $direction]
+    set misses [dict size [eco_misses $checks]]
+    if {[dict size $chosen] == 0} {
+      eco_note "pass $pass: $misses endpoints under the margin, no swap left on their paths"
+      break
+    }
+    set others_before [eco_misses $others]
+    set swaps [dict create]
+    dict for {name twin} $chosen {
+      set master [[[$block findInst $name] getMaster] getName]
+      dict set swaps $name [list $master $twin]
+      eco_swap $name $twin
+    }
+    lassign [eco_undo_swaps $swaps $others $others_before] undone swaps
+    dict for {name change} $swaps {
+      if {[dict exists $swapped $name]} {
+        dict set swapped $name [list [lindex [dict get $swapped $name] 0] [lindex $change 1]]
+      } else {
+        dict set swapped $name $change
+      }
+    }
+    eco_note [format "pass %d: %d endpoints under the margin, %d swaps, %d taken back" \
+        $pass $misses [dict size $chosen] $undone]
+    if {[dict size $swaps] == 0} break
+  }
+}
+
+set flavour_changes [dict create]
+dict for {name change} $swapped {
+  lassign $change from to
+  if {$from eq $to} continue
+  dict incr flavour_changes "[census_vt $from] -> [census_vt $to]"
+}
+eco_note "\n== Vt swaps kept: [dict size $swapped] cells"
+dict for {change count} $flavour_changes {
+  eco_note [format "%-14s %6d" $change $count]
+}
+eco_timing "after the Vt swaps"
 
 # ---------------------------------------------------------------------------
 # Clock slew at the registers
@@ -121,56 +271,6 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
-set clock_count 0
-foreach net_name [lsort [array names slow_sinks]] {
-  set net [get_nets $net_name]
-  set driver [get_pins -of_objects $net -filter "direction==output"]
-  lassign [eco_pin_xy $driver] driver_x driver_y
-  set sides {}
-  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    lassign [eco_pin_xy $pin] x y
-    set dx [expr {$x - $driver_x}]
-    set dy [expr {$y - $driver_y}]
-    if {[eco_um [expr {abs($dx) + abs($dy)}]] <= $clock_reach} continue
-    if {abs($dy) >= abs($dx)} {
-      set side [expr {$dy > 0 ? "north" : "south"}]
-    } else {
-      set side [expr {$dx > 0 ? "east" : "west"}]
-    }
-    dict lappend sides $side [list $pin $x $y]
-  }
-  if {[dict size $sides] == 0} {
-    set inst [get_cells -of_objects $driver]
-    set master [get_property $inst ref_name]
-    if {[string match BUF* $master]} {
-      replace_cell $inst $::env(ECO_CLOCK_DRIVER)
-      eco_note "$net_name: no pin beyond $clock_reach um, driver [get_full_name $inst] $master -> $::env(ECO_CLOCK_DRIVER)"
-    } else {
-      eco_note "$net_name: no pin beyond $clock_reach um and driver $master, left as it is"
-    }
-    continue
-  }
-  dict for {side sinks} $sides {
-    set loads {}
-    set sum_x 0
-    set sum_y 0
-    foreach sink $sinks {
-      lassign $sink pin x y
-      lappend loads $pin
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength $sinks]
-    set x [eco_um [expr {$sum_x / $count}]]
-    set y [eco_um [expr {$sum_y / $count}]]
-    incr clock_count
-    insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] \
-        -buffer_name eco_clkbuf_$clock_count -net_name eco_clknet_$clock_count
-    eco_note [format "%s: %d pins to the %s behind eco_clkbuf_%d at (%.1f, %.1f)" \
-        $net_name $count $side $clock_count $x $y]
-  }
-}
-
 # ---------------------------------------------------------------------------
 # Port registers clocked early
 # ---------------------------------------------------------------------------
@@ -188,7 +288,7 @@ proc eco_is_register {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
 }
 proc eco_is_buffer {inst} {
-  return [regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
 proc eco_output_iterm {inst} {
   foreach iterm [$inst getITerms] {
@@ -247,6 +347,111 @@ foreach pin $port_clock_pins {
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 eco_note [format "\n== %d port registers, mean clock arrival %.1f ps" [dict size $arrivals] $mean]
 
+# ---------------------------------------------------------------------------
+# Edits beyond the swaps
+# ---------------------------------------------------------------------------
+# Buffers, resizing and new wires are used only for what the swaps left.
+# Without them the routed block is written as it is, fill included.
+set timing_left [dict size [eco_misses [concat $setup_checks $hold_checks]]]
+set early_left 0
+dict for {pin_name arrival} $arrivals {
+  if {$mean - $arrival > $port_skew_aim} { incr early_left }
+}
+set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+eco_note [format "\n== left after the swaps: %d endpoints under the margins, %d nets with slow clock sinks, %d early port registers, %d slew or capacitance misses" \
+    $timing_left [array size slow_sinks] $early_left $electrical_left]
+if {$timing_left + [array size slow_sinks] + $early_left + $electrical_left == 0 && !$::env(ECO_TRIAL)} {
+  write_db $eco_dir/6_1_fill.odb
+  eco_note "no buffer edits: the routed block is written with its swaps alone"
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# State before the edits
+# ---------------------------------------------------------------------------
+# Fill goes first, so that new and resized cells find room. Every other
+# instance is recorded with its master, place and connections, so that the
+# nets whose pins change can be found afterwards.
+remove_fillers
+
+proc eco_instance_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+}
+
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [eco_instance_state $inst]
+}
+eco_note "instances before the edits: [array size before]"
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+if {!$::env(ECO_TRIAL)} {
+  global_route -start_incremental
+}
+
+# ---------------------------------------------------------------------------
+# Clock buffers
+# ---------------------------------------------------------------------------
+set clock_count 0
+foreach net_name [lsort [array names slow_sinks]] {
+  set net [get_nets $net_name]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  lassign [eco_pin_xy $driver] driver_x driver_y
+  set sides {}
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [eco_pin_xy $pin] x y
+    set dx [expr {$x - $driver_x}]
+    set dy [expr {$y - $driver_y}]
+    if {[eco_um [expr {abs($dx) + abs($dy)}]] <= $clock_reach} continue
+    if {abs($dy) >= abs($dx)} {
+      set side [expr {$dy > 0 ? "north" : "south"}]
+    } else {
+      set side [expr {$dx > 0 ? "east" : "west"}]
+    }
+    dict lappend sides $side [list $pin $x $y]
+  }
+  if {[dict size $sides] == 0} {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {[string match BUF* $master]} {
+      replace_cell $inst $::env(ECO_CLOCK_DRIVER)
+      eco_note "$net_name: no pin beyond $clock_reach um, driver [get_full_name $inst] $master -> $::env(ECO_CLOCK_DRIVER)"
+    } else {
+      eco_note "$net_name: no pin beyond $clock_reach um and driver $master, left as it is"
+    }
+    continue
+  }
+  dict for {side sinks} $sides {
+    set loads {}
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign $sink pin x y
+      lappend loads $pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $sinks]
+    set x [eco_um [expr {$sum_x / $count}]]
+    set y [eco_um [expr {$sum_y / $count}]]
+    incr clock_count
+    insert_buffer -buffer_cell $clock_buffer -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_clkbuf_$clock_count -net_name eco_clknet_$clock_count
+    eco_note [format "%s: %d pins to the %s behind eco_clkbuf_%d at (%.1f, %.1f)" \
+        $net_name $count $side $clock_count $x $y]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Port register clock buffers
+# ---------------------------------------------------------------------------
 set port_count 0
 dict for {pin_name arrival} $arrivals {
   if {$mean - $arrival <= $port_skew_aim} continue

@@ -7,6 +7,7 @@ VIEW_DESIGN ?= crsic
 VIEW_ODB    ?= $(RESULTS)/6_final.odb
 VIEW_GDS    ?= $(RESULTS)/6_final.gds
 VIEW_SDC    ?= $(CURDIR)/flow/crsic.sdc
+VIEW_SHIFT_SDC ?= $(CURDIR)/flow/crsic_shift.sdc
 VIEW_DIR    ?= $(CURDIR)/build/views
 
 VIEW_BASE     = $(VIEW_DIR)/$(VIEW_DESIGN)
@@ -33,7 +34,7 @@ VIEW_CELL_LIBS_ff = BC_NLDM_LIB_FILES
 # on two threads. Only the script's own lines and errors are shown; the
 # whole output is in the log.
 VIEW_ENV = VIEW_ODB=$(abspath $(VIEW_ODB)) VIEW_DIR=$(abspath $(VIEW_DIR)) \
-	VIEW_SDC=$(abspath $(VIEW_SDC)) VIEW_GDS=$(if $(VIEW_GDS),$(abspath $(VIEW_GDS))) \
+	VIEW_SDC=$(abspath $(VIEW_SDC)) VIEW_SHIFT_SDC=$(abspath $(VIEW_SHIFT_SDC)) VIEW_GDS=$(if $(VIEW_GDS),$(abspath $(VIEW_GDS))) \
 	PLATFORM_DIR=$(VIEW_PLATFORM) RCX_RULES=$(VIEW_PLATFORM)/rcx_patterns.rules
 
 view_session = cd $(VIEW_LOGS) && $(VIEW_ENV) $(1) \
@@ -43,7 +44,7 @@ view_session = cd $(VIEW_LOGS) && $(VIEW_ENV) $(1) \
 view_libs = VIEW_LIBS="$(call orfs_value,$(VIEW_CELL_LIBS_$(1))) $(call orfs_value,ADDITIONAL_LIBS)"
 
 VIEW_LAYOUT = $(addprefix $(VIEW_BASE),.lef .v _lvs.v .sdc)
-VIEW_FILES  = $(VIEW_LAYOUT) $(addprefix $(VIEW_BASE),_ss.lib _tt.lib _ff.lib) \
+VIEW_FILES  = $(VIEW_LAYOUT) $(addprefix $(VIEW_BASE),_ss.lib _tt.lib _ff.lib _shift.sdc) \
 	$(if $(VIEW_GDS),$(VIEW_BASE).gds)
 
 $(VIEW_LOGS):
@@ -56,6 +57,9 @@ $(VIEW_BASE)_ss.lib $(VIEW_LAYOUT) &: $(VIEW_ODB) $(VIEW_SDC) flow/views.tcl | $
 $(VIEW_BASE)_tt.lib $(VIEW_BASE)_ff.lib: $(VIEW_BASE)_%.lib: $(VIEW_BASE)_ss.lib \
 		$(VIEW_ODB) $(VIEW_SDC) flow/views.tcl
 	$(call view_session,VIEW_CORNER=$* $(call view_libs,$*),views_$*)
+
+$(VIEW_BASE)_shift.sdc: $(VIEW_ODB) $(VIEW_SHIFT_SDC) flow/views.tcl | $(VIEW_LOGS)
+	$(call view_session,VIEW_SHIFT=1 $(call view_libs,ss),views_shift)
 
 $(VIEW_BASE).gds: $(VIEW_GDS) | $(VIEW_LOGS)
 	cp $< $@

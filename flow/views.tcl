@@ -94,7 +94,7 @@ if {[info exists ::env(VIEW_CHECK)] && $::env(VIEW_CHECK)} {
     # Files
     # ---------------------------------------------------------------------
     lassign [routed_nets $block] nets routed
-    set files [list $design.lef $design.v ${design}_lvs.v $design.sdc \
+    set files [list $design.lef $design.v ${design}_lvs.v $design.sdc ${design}_shift.sdc \
         ${design}_ss.lib ${design}_tt.lib ${design}_ff.lib]
     if {$routed > 0} {
         lappend files $design.spef
@@ -280,6 +280,15 @@ if {[info exists ::env(VIEW_CHECK)] && $::env(VIEW_CHECK)} {
         }
         say "$design.sdc: $clocks clocks, $delays port delays"
     }
+    if {"${design}_shift.sdc" in $present} {
+        set file [file join $view_dir ${design}_shift.sdc]
+        set clocks [count_lines {^create_clock .*-period 10000(\.0+)? } $file]
+        set held [count_lines {^set_case_analysis 1 .*scan_en} $file]
+        if {$clocks != 1 || $held != 1} {
+            fail "${design}_shift.sdc has $clocks clocks of 10 ns and $held case analyses holding scan_en at 1"
+        }
+        say "${design}_shift.sdc: clock of 10 ns, scan_en held at 1"
+    }
     if {"$design.gds" in $present} {
         set size [file size [file join $view_dir $design.gds]]
         if {$size != [file size $::env(VIEW_GDS)]} {
@@ -292,6 +301,30 @@ if {[info exists ::env(VIEW_CHECK)] && $::env(VIEW_CHECK)} {
         utl::error FLW 960 "$failed view checks failed"
     }
     say "all views of [file tail $odb_file] pass"
+    exit
+}
+
+# ===========================================================================
+# Shift-mode constraints
+# ===========================================================================
+# The SDC of the shift mode, written as the ss session writes the
+# functional one, with the slow corner's Liberty for its library queries.
+if {[info exists ::env(VIEW_SHIFT)] && $::env(VIEW_SHIFT)} {
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    foreach file $::env(VIEW_LIBS) {
+        read_liberty $file
+    }
+    read_db $odb_file
+    set design [[ord::get_db_block] getName]
+    if {[regexp {^(\d+)_} [file tail $odb_file] -> stage] && $stage >= 4} {
+        set ::clock_tree_built 1
+    }
+    read_sdc $::env(VIEW_SHIFT_SDC)
+    if {[info exists ::clock_tree_built]} {
+        set_propagated_clock [all_clocks]
+    }
+    write_sdc -no_timestamp [file join $view_dir ${design}_shift.sdc]
+    say "${design}_shift.sdc from [file tail $::env(VIEW_SHIFT_SDC)]"
     exit
 }
 

@@ -123,6 +123,36 @@ proc census_vt {name} {
     return ""
 }
 
+# The same cell one flavour slower or faster, with the same size and pins
+# and a Liberty cell, or empty. The Vt flavours of a cell share every
+# shape of their LEF (scripts/vt_masters.tcl), so a swap keeps the wires.
+proc census_vt_twin {name direction} {
+    if {[info exists ::census_twins($name,$direction)]} {
+        return $::census_twins($name,$direction)
+    }
+    set twin ""
+    set order [dict get {slower {SL L R} faster {R L SL}} $direction]
+    if {[regexp {^(.+_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} {
+        set next [lindex $order [expr {[lsearch $order $flavour] + 1}]]
+        set db [ord::get_db]
+        set master [$db findMaster $name]
+        set other [expr {$next eq "" ? "NULL" : [$db findMaster $stem$next]}]
+        if {$other ne "NULL" && [llength [get_lib_cells -quiet */$stem$next]]
+                && [$other getWidth] == [$master getWidth]
+                && [$other getHeight] == [$master getHeight]} {
+            set pins {}
+            set other_pins {}
+            foreach mterm [$master getMTerms] { lappend pins [$mterm getName] }
+            foreach mterm [$other getMTerms] { lappend other_pins [$mterm getName] }
+            if {[lsort $pins] eq [lsort $other_pins]} {
+                set twin $stem$next
+            }
+        }
+    }
+    set ::census_twins($name,$direction) $twin
+    return $twin
+}
+
 proc census_is_flop {master} {
     return [expr {[$master isSequential] && ![$master isBlock] \
         && ![string match ICG* [$master getName]]}]
