@@ -19,6 +19,7 @@ checks=(
     "reset_x       scripts/reset_sim.sh"
     "mutant_equiv  scripts/mutant_equiv.sh"
     "scan_shift    scripts/scan_shift.sh $RESULTS/6_final.odb"
+    "vt_masters    openroad -no_init -exit scripts/vt_masters.tcl"
     "vt_census     env ODB=$RESULTS/6_final.odb openroad -no_init -exit scripts/vt_census.tcl"
     "utilization   env FLOORPLAN_ODB=$RESULTS/2_floorplan.odb ROUTED_ODB=$RESULTS/6_final.odb openroad -no_init -exit scripts/utilization.tcl"
     "clock_report  env ODB=$RESULTS/6_final.odb SPEF=$RESULTS/6_final.spef openroad -no_init -exit scripts/clock_report.tcl"

@@ -106,6 +106,10 @@ census_run VT-CENSUS {
     } else {
         census_fail [format "SLVT share %.1f%% of cells, limit %.0f%%" $slvt $slvt_limit]
     }
-    census_say [format "RVT share %.1f%% of cells (at least %.0f%% after the Vt recovery, not judged here)" \
-        [dict get $share RVT] $rvt_goal]
+    set rvt [dict get $share RVT]
+    if {$rvt >= $rvt_goal} {
+        census_say [format "PASS RVT share %.1f%% of cells, at least %.0f%% after the Vt recovery" $rvt $rvt_goal]
+    } else {
+        census_fail [format "RVT share %.1f%% of cells, at least %.0f%% after the Vt recovery" $rvt $rvt_goal]
+    }
 }
