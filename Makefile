@@ -62,7 +62,7 @@ flow:
 	$(STAGES) stamp $(RESULTS) cts
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	$(STAGES) stamp $(RESULTS) grt
-	$(ORFS_ROUTE) route
+	$(MAKE) --no-print-directory route-stage
 	$(STAGES) stamp $(RESULTS) route
 	$(ORFS_ROUTE) finish
 	$(STAGES) stamp $(RESULTS) finish
@@ -75,11 +75,24 @@ route finish:
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	$(ORFS_ROUTE) $@
 
-# Detailed routing again from the snapshot of its last pass, in a later
-# session (flow/route_setup.tcl writes them)
-.PHONY: route-resume
+# A route whose snapshots belong to the current global route goes on from
+# the latest of them (flow/route_setup.tcl writes them, and the grt stamp
+# beside them names their global route). Otherwise it starts afresh.
+.PHONY: route-stage route-resume
+route-stage:
+	if $(STAGES) snapshot $(RESULTS); then \
+		$(MAKE) --no-print-directory route-resume; \
+	else \
+		rm -rf $(RESULTS)/route_snapshots; \
+		mkdir -p $(RESULTS)/route_snapshots; \
+		cp $(RESULTS)/.stamp_grt $(RESULTS)/route_snapshots/grt_stamp; \
+		$(ORFS_ROUTE) route; \
+	fi
+
 route-resume:
+	$(STAGES) snapshot $(RESULTS)
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
+	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Swap for the router's first pass (as root). The check before detailed
 # routing (flow/route_setup.tcl) asks for ROUTE_MEMORY_GB of memory and

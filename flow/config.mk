@@ -158,11 +158,10 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl
 
-# The router's first pass takes two hours on this block and its second
-# three (run r5), so the first full layout stops early and keeps its
-# markers for sign-off to count. The router counts the end iteration in,
-# so 1 gives two passes.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The router runs its whole schedule, which takes longer than a session
+# (run r10: 1 h 45 min for the first pass, some 3 h for the second). A
+# route stopped with the session goes on from its last pass's snapshot
+# (route-stage in the Makefile).
 
 # The router runs alone at 14 threads (ROUTE_CORES in the Makefile). It
 # keeps every clip of a batch (up to 1,024 of the pass's 4,500) until the

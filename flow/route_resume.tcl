@@ -7,13 +7,21 @@
 # so the first passes only find the markers again. The schedule of costs
 # starts from its beginning, which the remaining passes follow.
 source $::env(SCRIPTS_DIR)/load.tcl
-set snapshots [lsort -dictionary [glob -nocomplain $::env(RESULTS_DIR)/route_snapshots/drt_iter*.odb]]
-if {![llength $snapshots]} {
+
+# the last pass of the latest run that wrote one
+set snapshot ""
+foreach folder [lsort -dictionary -decreasing [glob -nocomplain -type d $::env(RESULTS_DIR)/route_snapshots/run*]] {
+  set files [lsort -dictionary [glob -nocomplain $folder/drt_iter*.odb]]
+  if {[llength $files]} {
+    set snapshot [file join route_snapshots [file tail $folder] [file tail [lindex $files end]]]
+    break
+  }
+}
+if {$snapshot eq ""} {
   error "route_resume.tcl: no snapshot in $::env(RESULTS_DIR)/route_snapshots"
 }
-set snapshot [lindex $snapshots end]
 puts "route_resume.tcl: resuming from $snapshot"
-load_design [file join route_snapshots [file tail $snapshot]] 5_1_grt.sdc
+load_design $snapshot 5_1_grt.sdc
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set_propagated_clock [all_clocks]
 

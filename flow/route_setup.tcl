@@ -30,7 +30,13 @@ if {$memory_gb + $swap_gb < $needed_gb} {
 # The router writes the database after every pass that still has
 # markers, so that a route stopped with the session can go on from its
 # last pass (make route-resume). Only the wires are kept: the router
-# starts its schedule of passes again.
-file mkdir $::env(RESULTS_DIR)/route_snapshots
+# starts its schedule of passes again. Each run writes to a folder of its
+# own, so that a resumed run that stops early leaves the older snapshots.
+set snapshot_root $::env(RESULTS_DIR)/route_snapshots
+set run 1
+while {[file exists $snapshot_root/run$run]} {
+  incr run
+}
+file mkdir $snapshot_root/run$run
 set_debug_level DRT snapshot 1
-detailed_route_debug -snapshot_dir $::env(RESULTS_DIR)/route_snapshots
+detailed_route_debug -snapshot_dir $snapshot_root/run$run

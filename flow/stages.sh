@@ -4,8 +4,9 @@
 # Restarts the flow by the content of each stage's inputs
 # ===========================================================================
 #
-#   flow/stages.sh sync  RESULTS   before the flow: keep what is current
-#   flow/stages.sh stamp RESULTS STAGE   after a stage has finished
+#   flow/stages.sh sync     RESULTS         before the flow: keep what is current
+#   flow/stages.sh stamp    RESULTS STAGE   after a stage has finished
+#   flow/stages.sh snapshot RESULTS         true if the route can go on from a snapshot
 #
 # ORFS decides by file dates, and a new checkout dates every source anew,
 # so it would start again from synthesis. Each finished stage leaves a
@@ -25,8 +26,8 @@ declare -A results=(
   [floorplan]="2_*"
   [place]="3_*"
   [cts]="4_*"
-  [grt]="5_1_* route.guide"
-  [route]="5_2_* 5_3_* 5_route.* maze.log route_snapshots"
+  [grt]="5_1_* route.guide route_snapshots"
+  [route]="5_2_* 5_3_* 5_route.* maze.log"
   [finish]="6_*"
 )
 
@@ -135,8 +136,19 @@ stamp() {
   exit 1
 }
 
+# The router's snapshots belong to the global route whose stamp lies
+# beside them. An unfinished route stage is removed by sync, but its
+# snapshots stay with the global route.
+snapshot() {
+  local dir=$1
+  [[ -f $dir/.stamp_grt && -f $dir/route_snapshots/grt_stamp ]] || return 1
+  [[ $(cat "$dir/.stamp_grt") == $(cat "$dir/route_snapshots/grt_stamp") ]] || return 1
+  compgen -G "$dir/route_snapshots/run*/drt_iter*.odb" >/dev/null
+}
+
 case ${1:-} in
-  sync)  sync "$2" ;;
-  stamp) stamp "$2" "$3" ;;
-  *)     echo "usage: $0 sync RESULTS | stamp RESULTS STAGE" >&2; exit 2 ;;
+  sync)     sync "$2" ;;
+  stamp)    stamp "$2" "$3" ;;
+  snapshot) snapshot "$2" ;;
+  *)        echo "usage: $0 sync RESULTS | stamp RESULTS STAGE | snapshot RESULTS" >&2; exit 2 ;;
 esac
