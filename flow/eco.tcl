@@ -271,6 +271,30 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 
+# A faster Vt of the net's driver keeps the wires, so it is tried before a
+# buffer. It moves that branch's arrival by a few picoseconds, which the
+# clock report and sign-off then judge.
+foreach net_name [lsort [array names slow_sinks]] {
+  set net [get_nets $net_name]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+  set name [[sta::sta_to_db_inst $driver] getName]
+  set master [get_property $driver ref_name]
+  set twin [census_vt_twin $master faster]
+  if {![string match BUF* $master] || $twin eq ""} continue
+  eco_swap $name $twin
+  set worst 0.0
+  foreach pin $slow_sinks($net_name) {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst > $clock_slew_slow} {
+    eco_swap $name $master
+    eco_note [format "%s: driver %s as %s still gives %.1f ps, kept as %s" $net_name $name $twin $worst $master]
+    continue
+  }
+  unset slow_sinks($net_name)
+  eco_note [format "%s: driver %s %s -> %s, worst sink %.1f ps" $net_name $name $master $twin $worst]
+}
+
 # ---------------------------------------------------------------------------
 # Port registers clocked early
 # ---------------------------------------------------------------------------
@@ -346,6 +370,34 @@ foreach pin $port_clock_pins {
 }
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 eco_note [format "\n== %d port registers, mean clock arrival %.1f ps" [dict size $arrivals] $mean]
+
+# ---------------------------------------------------------------------------
+# Slew and capacitance
+# ---------------------------------------------------------------------------
+# The driver of a net with a pin over its limit gets a faster Vt first.
+# Swaps that move a hold endpoint under its margin are taken back.
+set electrical [census_electrical_violators $eco_reports]
+set drivers [dict create]
+foreach pin_name $electrical {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {$pin eq ""} continue
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {$driver eq ""} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set name [$inst getName]
+  if {[info exists clock_cell($name)] || [dict exists $drivers $name]} continue
+  set twin [census_vt_twin [[$inst getMaster] getName] faster]
+  if {$twin ne ""} {
+    dict set drivers $name [list [[$inst getMaster] getName] $twin]
+  }
+}
+set hold_before [eco_misses $hold_checks]
+dict for {name change} $drivers {
+  eco_swap $name [lindex $change 1]
+}
+lassign [eco_undo_swaps $drivers $hold_checks $hold_before] undone drivers
+eco_note [format "\n== %d pins over their slew or capacitance limit: %d drivers swapped to a faster Vt, %d taken back, %d pins left" \
+    [llength $electrical] [dict size $drivers] $undone [llength [census_electrical_violators $eco_reports]]]
 
 # ---------------------------------------------------------------------------
 # Edits beyond the swaps

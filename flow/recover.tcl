@@ -173,21 +173,6 @@ proc census_now {} {
   return $figures
 }
 
-proc electrical_violators {} {
-  set file [file join $::env(RECOVER_REPORTS_DIR) .electrical.rpt]
-  report_check_types -max_slew -max_capacitance -violators -max_count 1000000 > $file
-  set channel [open $file]
-  set pins {}
-  foreach line [split [read $channel] \n] {
-    if {[string match "*(VIOLATED)*" $line]} {
-      lappend pins [lindex [regexp -inline {\S+} $line] 0]
-    }
-  }
-  close $channel
-  file delete $file
-  return [lsort -unique $pins]
-}
-
 proc unannotated_drivers {} {
   set file [file join $::env(RECOVER_REPORTS_DIR) .annotation.rpt]
   report_parasitic_annotation > $file
@@ -217,7 +202,7 @@ proc snapshot {} {
 
 note "\n== before the swaps ([elapsed])"
 set before [snapshot]
-set electrical_before [electrical_violators]
+set electrical_before [census_electrical_violators $::env(RECOVER_REPORTS_DIR)]
 note "[llength $electrical_before] pins over their slew or capacitance limit"
 set unannotated [unannotated_drivers]
 note "$unannotated drivers without parasitics"
@@ -504,7 +489,7 @@ proc settle {before electrical} {
     }
 
     # slew and capacitance limits: every swap on the net of a new violator
-    foreach pin_name [electrical_violators] {
+    foreach pin_name [census_electrical_violators $::env(RECOVER_REPORTS_DIR)] {
       if {$pin_name in $electrical} continue
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
       if {$pin eq ""} continue

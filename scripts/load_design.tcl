@@ -240,6 +240,22 @@ proc census_liberty_files {corner} {
     return $files
 }
 
+# pins over their slew or capacitance limit, read from the report
+proc census_electrical_violators {scratch_dir} {
+    set file [file join $scratch_dir .electrical.rpt]
+    report_check_types -max_slew -max_capacitance -violators -max_count 1000000 > $file
+    set channel [open $file]
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        if {[string match "*(VIOLATED)*" $line]} {
+            lappend pins [lindex [regexp -inline {\S+} $line] 0]
+        }
+    }
+    close $channel
+    file delete $file
+    return [lsort -unique $pins]
+}
+
 proc census_read_liberty {corners} {
     if {[llength [get_libs -quiet *]]} {
         census_say "liberty: already loaded"
