@@ -32,6 +32,7 @@ each run is the .rst file of its name, with its layout picture.
    r8    clock tree   -38.5      -0.441    +6.7       not run    not run  213.3k   41,226
    r9    clock tree   -8.1       -0.016    -20.0      not run    not run  not run  not run
    r10   global route -18.0      -0.169    +15.0      0          not run  218.4k   43,017
+   r11   route, it. 0 -16.3      -0.108    +5.5       0          51,122   218.4k   43,017
    ===== ============ ========== ========= ========== ========== ======== ======== ===========
 
 Cells are the placed standard cells without taps and fill. Area is the
@@ -61,7 +62,10 @@ gates copied by location, port registers on clock nodes of their own
 and, in r10, delay cells on the input paths and padding (runs/r9.rst,
 runs/r10.rst); r9's figures are the flow's after the tree, r10's at
 global routing, read again from its saved database, and r10's area is
-the flow's design area, taps included. r3's cell count after
+the flow's design area, taps included. r11 is the first pass of the
+detailed router on r10's global-route database (runs/r11.rst): its
+timing figures are the flow's with OpenRCX parasitics of that pass's
+wires, hold at FF and TT, before the ECO's swaps. r3's cell count after
 the tree is the
 detailed placer's count less the taps; its placed figures were +2.1 ps,
 195.6k cells and 39,291 um2.
