@@ -16,7 +16,7 @@ symbols, subtracts the interferers' reconstructed pilots and sends the
 cleaned serving pilot with the serving estimate. The chip carries four
 copies.
 
-![Run r5 after detailed routing and fill](runs/r5_route.png)
+![Run r12 after detailed routing, fill and GDS](runs/r12_route.png)
 
 The block is **not signed off**. The figures of record come from run r5
 (RTL a2d62f8, flow of commit 484e510), the only routed layout: run r4's
@@ -31,12 +31,19 @@ misses the port skew limit, the router's checker finds 3,264 markers and
 and IR drop passes at 0.91%. Its databases were lost with an earlier
 build folder.
 
-The flow has since changed at the causes of those misses, and its newest
-layout (run r10, runs/r10.rst, flow of commit 1a5bcb8 on run r8's
-placement) has reached global routing but not detailed routing, with no
-overflow, hold at +15.0 ps at FF and setup at -18.0 ps at SS (TNS
--168.9 ps), all of it on the ingress registers' input paths (flow's
-figures with global-route parasitics):
+The flow has since changed at the causes of those misses. Its newest
+layout, run r12 (runs/r12.rst: `make flow` of commit e11c3ec from an
+empty build folder), is the first layout of the block that the detailed
+router ends with no marker of its checker: eight passes in 3 h 17 min at
+14 threads, after synthesis to global routing in 73 minutes and before
+fill and GDS. The flow's final report gives setup -20.0 ps at SS (TNS
+-257 ps, the in_data input paths through their delay cells; -5.7 ps
+register to register) and hold +5.1 ps at FF, before the ECO. The ECO
+(`make eco`) on it found 22 Vt swaps that leave no endpoint under the
+setup margin in its estimate, and four clock buffers for slow clock
+sinks; its router pass, the recovery, the views and the whole sign-off
+run on r12 have not run to their end. The figures below stay those of
+run r5 until they do. The changes since run r5:
 
 * Clock tree (commit 18c95af): each clock gate is copied for every group
   of at most 24 nearby flops (1,597 copies of 269 gates), so that gated
@@ -140,11 +147,11 @@ Closed:
 
 Open:
 
-* Detailed routing, GDS, ECO and the whole sign-off run of a layout from
-  the current flow. Run r10's global-route database (flow of commit
-  1a5bcb8) is kept for it; its worst setup at global routing is -18.0 ps
-  (TNS -168.9 ps), all on in_data registers through their delay cells,
-  with no overflow and hold at +15.0 ps (runs/r10.rst).
+* The ECO's router pass, the recovery, the hand-off views, the whole
+  sign-off run and the project's own checks on run r12's layout (routed
+  to no router marker, flow's setup -20.0 ps at SS before the ECO's
+  swaps, hold +5.1 ps at FF; runs/r12.rst). The layout picture above is
+  r12's; the figures of record below are still run r5's.
 * Routing of record (run r5): 3,264 checker markers and 257 shorts, DRC
   56 markers in five rules in 148 of 736 sampled windows, LVS 132
   shorts. The padding against the first pass's markers (commit 6f0580e)
@@ -236,9 +243,13 @@ swap` as root first: it adds a 40 GB swap file at /var/cache/swapfile.
 The other stages run at 8 threads and need under 8 GB.
 
 The router writes the database after each pass that still has markers
-(build/flow/results/.../route_snapshots). `make route-resume` routes on
-from the last of them after a stop: the wires are kept and the
-router finds their markers again, but its schedule of passes starts anew
-(the installed OpenROAD cannot resume a pass count). A first pass takes
-about 1 h 25 min at 14 threads, and routing, ECO and a whole sign-off run
-(2 h 41 min in run r5) together take well over eight hours.
+(build/flow/results/.../route_snapshots/runN). `make flow` goes on from
+the last of them after a stop, when it belongs to the current global
+route (`make route-resume`): the wires are kept and the router finds
+their markers again, but its schedule of passes starts anew (the
+installed OpenROAD cannot resume a pass count); this resume has not yet
+been run. In run r12, alone on the machine with 40 GB of swap, the
+first pass took 44 min 46 s and the whole route 3 h 17 min (runs/r12.rst);
+`make flow` from an empty build folder took 4 h 45 min. The ECO's router
+pass and a whole sign-off run (2 h 41 min in run r5) come on top, so
+`make signoff` from a clean checkout does not fit in eight hours.
