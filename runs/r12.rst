@@ -43,7 +43,7 @@ The wall times are those that `make times` printed from the flow's logs:
    ========================== ============ ==============
 
 Synthesis to global routing took 73 minutes, against 2 h 50 min when
-those stages shared the machine with a route in earlier sessions.
+those stages shared the machine with a route in earlier runs.
 
 3 Global routing
 ================
