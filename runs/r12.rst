@@ -3,9 +3,9 @@
 .. Whole flow of commit e11c3ec from an empty build folder
 .. ===========================================================================
 
-=====================================================
+=======================================================
 Run r12: the flow of commit e11c3ec from an empty build
-=====================================================
+=======================================================
 
 1 Setup
 =======

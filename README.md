@@ -19,7 +19,7 @@ copies.
 ![Run r12 after detailed routing, fill and GDS](runs/r12_route.png)
 
 The block is **not signed off**. The figures of record come from run r5
-(RTL a2d62f8, flow of commit 484e510), the only routed layout: run r4's
+(RTL a2d62f8, flow of commit 484e510), the only routed layout with a sign-off run: run r4's
 global-route database after two passes of the detailed router, fill and
 GDS (runs/r5.rst). The whole sign-off run on that layout (`signoff run
 signoff/crsic.toml -D variant=r4 --record`, commit eeb338e, recorded in
@@ -108,7 +108,7 @@ only a typical view.
 | SLVT share of cells | <= 32% | 8.0% of the routed design | run r5 (scripts/vt_census.tcl) |
 | RVT share after recovery | >= 30% | 71.5% of the routed design, no recovery run | run r5 |
 | Outline | 1.4:1, 54% at floorplan | die 314.118 x 224.370 um (1.400), 53.9% at floorplan | run r3 |
-| Signal layers | M1 to M7 | M2 to M7 routed (1,393 um on M7, none above), 5,004 router markers | run r5 |
+| Signal layers | M1 to M7 | M2 to M7 routed (1,393 um on M7, none above), 5,004 router markers; run r12: M2 to M7 (3,321 um on M7), 0 router markers, not yet judged by sign-off | runs r5, r12 |
 | Static IR drop per rail | <= 3% | 0.90% VDD, 0.91% VSS (estimate) | run r5, sign-off |
 | Planned size | 200,000 cells (locked plan 400,000; size allows 1.5 times) | 198,070 synthesized, size passes | run r8's netlist, commit f3d719d |
 | Port registers near their mean | within 45.2 ps at SS | 52.4 ps (r5, sign-off); -23.1 to +25.2 ps in run r10 at global routing (clock report, placement estimate of the wires) | runs r5, r10 |
@@ -155,7 +155,8 @@ Open:
 * Routing of record (run r5): 3,264 checker markers and 257 shorts, DRC
   56 markers in five rules in 148 of 736 sampled windows, LVS 132
   shorts. The padding against the first pass's markers (commit 6f0580e)
-  is not yet measured by a router pass.
+  did not lower them (runs r11 and r12, runs/r11.rst section 2); run
+  r12's route nonetheless ended with no marker after eight passes.
 * Setup of record: four filter paths miss by up to 9.7 ps at SS (run r5).
   In run r10 at global routing the ten worst setup endpoints are all
   in_data registers (down to -5.7 ps), and the filter's squaring stage is
