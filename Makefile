@@ -37,10 +37,10 @@ OBJECTS = $(WORK_HOME)/objects/asap7/crsic/$(FLOW_VARIANT)
 .DEFAULT_GOAL := all
 
 # 'make' runs the flow to GDS, repairs the routed block by ECO, recovers
-# leakage by Vt swaps and writes the hand-off views of the result
+# leakage by Vt swaps and writes the hand-off views of the result. The
+# recovery starts the ECO itself (flow/recover.mk).
 .PHONY: all
 all: flow
-	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory recover
 	$(MAKE) --no-print-directory views FLOW_VARIANT=$(RECOVER_VARIANT)
 
@@ -214,7 +214,7 @@ clean-flow:
 # (flow/legalize.tcl) follows, because cells of a global placement still
 # lie in the macro halos.
 SIGNOFF  = signoff run signoff/crsic.toml -D variant=$(FLOW_VARIANT) -j $(NUM_CORES)
-SIGNOFF_FINAL = signoff run signoff/crsic.toml -D variant=$(RECOVER_VARIANT) -j $(NUM_CORES)
+SIGNOFF_FINAL = signoff run signoff/crsic.toml -D variant=$(RECOVER_VARIANT) -j $(SIGNOFF_CORES)
 PLACED   = $(RESULTS)/3_place.odb
 CI_PLACED = $(RESULTS)/3_ci_place.odb
 
@@ -254,12 +254,16 @@ early:
 # Sign-off
 # ---------------------------------------------------------------------------
 # 'make signoff' builds the layout to GDS and the hand-off views, then runs
-# the whole sign-off and the project's own checks (scripts/own_checks.sh).
-# It takes hours. Both verdicts are printed before the target fails.
+# the whole sign-off, which writes its figures to runs/signoff.csv, and the
+# project's own checks (scripts/own_checks.sh). It takes hours, and the
+# sign-off run has the machine to itself. Both verdicts are printed before
+# the target fails.
+SIGNOFF_CORES ?= 14
+
 .PHONY: signoff own-checks
 signoff: all
 	status=0; \
-	$(SIGNOFF_FINAL) --out build/signoff/full || status=1; \
+	$(SIGNOFF_FINAL) --record --out build/signoff/full || status=1; \
 	RESULTS=$(RECOVER_RESULTS) scripts/own_checks.sh || status=1; \
 	exit $$status
 

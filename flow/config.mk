@@ -207,4 +207,5 @@ export ECO_SETUP_MARGIN      = 5
 export ECO_HOLD_MARGIN       = 4
 
 export ECO_ROUTE_END_ITERATION ?= 0
+export ECO_BUFFERS ?= 0
 export ECO_TRIAL ?= 0

@@ -403,7 +403,12 @@ eco_note [format "\n== %d pins over their slew or capacitance limit: %d drivers 
 # Edits beyond the swaps
 # ---------------------------------------------------------------------------
 # Buffers, resizing and new wires are used only for what the swaps left.
-# Without them the routed block is written as it is, fill included.
+# Without them the routed block is written as it is, fill included, and
+# marked swaps_only, so that the recovery reads the flow's own SPEF. Every
+# router pass over this block visits all of its clips (2 h 16 min for one
+# ECO pass in run r6), so buffer edits run only with ECO_BUFFERS = 1, and
+# what the swaps left stands as a miss for sign-off to judge.
+file delete -force $eco_dir/swaps_only
 set timing_left [dict size [eco_misses [concat $setup_checks $hold_checks]]]
 set early_left 0
 dict for {pin_name arrival} $arrivals {
@@ -412,9 +417,17 @@ dict for {pin_name arrival} $arrivals {
 set electrical_left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 eco_note [format "\n== left after the swaps: %d endpoints under the margins, %d nets with slow clock sinks, %d early port registers, %d slew or capacitance misses" \
     $timing_left [array size slow_sinks] $early_left $electrical_left]
-if {$timing_left + [array size slow_sinks] + $early_left + $electrical_left == 0 && !$::env(ECO_TRIAL)} {
+set edits_left [expr {$timing_left + [array size slow_sinks] + $early_left + $electrical_left}]
+if {!$::env(ECO_TRIAL) && ($edits_left == 0 || !$::env(ECO_BUFFERS))} {
   write_db $eco_dir/6_1_fill.odb
-  eco_note "no buffer edits: the routed block is written with its swaps alone"
+  set channel [open $eco_dir/swaps_only w]
+  puts $channel "$edits_left items left after the swaps"
+  close $channel
+  if {$edits_left == 0} {
+    eco_note "no buffer edits: the routed block is written with its swaps alone"
+  } else {
+    eco_note "ECO_BUFFERS is 0: the routed block is written with its swaps alone, $edits_left items left"
+  }
   exit
 }
 
