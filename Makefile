@@ -75,12 +75,15 @@ route finish:
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	$(ORFS_ROUTE) $@
 
-# A route whose snapshots belong to the current global route goes on from
-# the latest of them (flow/route_setup.tcl writes them, and the grt stamp
-# beside them names their global route). Otherwise it starts afresh.
+# A route whose stamp is current is kept. A route whose snapshots belong
+# to the current global route goes on from the latest of them
+# (flow/route_setup.tcl writes them, and the grt stamp beside them names
+# their global route). Otherwise it starts afresh.
 .PHONY: route-stage route-resume
 route-stage:
-	if $(STAGES) snapshot $(RESULTS); then \
+	if test -f $(RESULTS)/.stamp_route && test -f $(RESULTS)/5_route.odb; then \
+		echo "route-stage: the route is current"; \
+	elif $(STAGES) snapshot $(RESULTS); then \
 		$(MAKE) --no-print-directory route-resume; \
 	else \
 		rm -rf $(RESULTS)/route_snapshots; \
@@ -253,18 +256,23 @@ early:
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# 'make signoff' builds the layout to GDS and the hand-off views, then runs
-# the whole sign-off, which writes its figures to runs/signoff.csv, and the
-# project's own checks (scripts/own_checks.sh). It takes hours, and the
-# sign-off run has the machine to itself. Both verdicts are printed before
-# the target fails.
-SIGNOFF_CORES ?= 14
+# 'make signoff' builds the layout to GDS, repairs and recovers it, then
+# runs the whole sign-off, which writes its figures to runs/signoff.csv,
+# beside the hand-off views and the project's own checks
+# (scripts/own_checks.sh), which need two threads or less. It takes hours.
+# Every verdict is printed before the target fails.
+SIGNOFF_CORES ?= 12
 
 .PHONY: signoff own-checks
-signoff: all
+signoff: flow
+	$(MAKE) --no-print-directory recover
+	@mkdir -p build
 	status=0; \
+	( $(MAKE) --no-print-directory views FLOW_VARIANT=$(RECOVER_VARIANT) && \
+	  RESULTS=$(RECOVER_RESULTS) scripts/own_checks.sh ) > build/views_own_checks.log 2>&1 & side=$$!; \
 	$(SIGNOFF_FINAL) --record --out build/signoff/full || status=1; \
-	RESULTS=$(RECOVER_RESULTS) scripts/own_checks.sh || status=1; \
+	wait $$side || status=1; \
+	cat build/views_own_checks.log; \
 	exit $$status
 
 own-checks:
