@@ -71,3 +71,9 @@ $(VIEW_BASE).gds: $(VIEW_GDS) | $(VIEW_LOGS)
 .NOTPARALLEL: views
 views: $(VIEW_FILES)
 	$(call view_session,VIEW_CHECK=1,views_check)
+
+# the check alone, on the views in VIEW_DIR, for instance a copy with a
+# fault put in by hand
+.PHONY: views-check
+views-check: | $(VIEW_LOGS)
+	$(call view_session,VIEW_CHECK=1,views_check)

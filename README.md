@@ -207,20 +207,25 @@ It runs the model's tests, then side by side the sign-off function checks
 (lock, design, bench, coverage, mutants) and the flow through global
 placement, which runs without its timing-driven mode and is legalized
 for the early sign-off checks (lock, placement, exceptions, constrained,
-sdc) and the floorplan check (scripts/check_floorplan.py). From a clean
-checkout of commit 546d14d, with an empty environment and home folder,
-`.ci/run` passed in 43 min 6 s on this 15-core machine beside a global
-route at eight threads (earlier, with placement in its timing mode and
-the function checks first: 83 to 87 min). Synthesis takes 17 minutes of
-it, so the aim of 20 minutes is not reached.
+sdc) and the floorplan check (scripts/check_floorplan.py). Continuous
+integration passed in 23 min 42 s on commit 137fd3d, with an empty
+environment and home folder (earlier, with placement in its timing mode
+and the function checks first: 83 to 87 min). Synthesis takes about 9
+minutes of it and global placement 12, so the aim of 20 minutes is not
+reached.
 
 `make` runs the flow to GDS stage by stage (`make flow`), repairs the
-routed block by ECO (`make eco`, flow/eco.tcl, into the flow variant
-FLOW_VARIANT_eco) and writes the hand-off views of the result into
-build/views: GDS, abstract LEF, Liberty for SS, TT and FF (each written in
-a session with that corner alone), netlist, SPEF and SDC. `make signoff`
-adds the whole sign-off run on the ECO's layout (build/signoff/full) and
-the project's own checks (`make own-checks`, scripts/own_checks.sh).
+routed block by Vt swaps (`make eco`, flow/eco.tcl, into the flow variant
+FLOW_VARIANT_eco), recovers leakage by Vt swaps (`make recover`,
+flow/recover.tcl, into FLOW_VARIANT_eco_recover) and writes the hand-off
+views of the result into build/views: GDS, abstract LEF, Liberty for SS,
+TT and FF (each written in a session with that corner alone), netlist,
+SPEF and the SDC of both modes. The ECO changes no wire unless it is run
+with ECO_BUFFERS=1, since its buffers need a router pass over every clip
+of the block (2 h 16 min in run r6). `make signoff` runs the whole
+sign-off on the recovered layout at 12 cores (build/signoff/full, with
+its figures written to runs/signoff.csv), beside the views and the
+project's own checks (`make own-checks`, scripts/own_checks.sh).
 `make eco-trial` makes and reports the ECO's edits without routing them.
 `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`,
 `make route` and `make finish` run single stages into build/flow, `make
