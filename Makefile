@@ -64,7 +64,7 @@ flow:
 	$(STAGES) stamp $(RESULTS) grt
 	$(MAKE) --no-print-directory route-stage
 	$(STAGES) stamp $(RESULTS) route
-	$(ORFS_ROUTE) finish
+	$(MAKE) --no-print-directory finish-stage
 	$(STAGES) stamp $(RESULTS) finish
 
 .PHONY: synth floorplan place cts route finish
@@ -90,6 +90,16 @@ route-stage:
 		mkdir -p $(RESULTS)/route_snapshots; \
 		cp $(RESULTS)/.stamp_grt $(RESULTS)/route_snapshots/grt_stamp; \
 		$(ORFS_ROUTE) route; \
+	fi
+
+# ORFS judges the final report by its log, which the stamps do not date,
+# so a current finish stage is kept here.
+.PHONY: finish-stage
+finish-stage:
+	if test -f $(RESULTS)/.stamp_finish && test -f $(RESULTS)/6_final.gds; then \
+		echo "finish-stage: the finish is current"; \
+	else \
+		$(ORFS_ROUTE) finish; \
 	fi
 
 route-resume:
