@@ -34,6 +34,7 @@ each run is the .rst file of its name, with its layout picture.
    r10   global route -18.0      -0.169    +15.0      0          not run  218.4k   43,017
    r11   route, it. 0 -16.3      -0.108    +5.5       0          51,122   218.4k   43,017
    r12   GDS          -20.0      -0.257    +5.1       0          0        not read 42,773
+   r13   swap ECO     +5.6       0         +5.2       0          0        not read 42,773
    ===== ============ ========== ========= ========== ========== ======== ======== ===========
 
 Cells are the placed standard cells without taps and fill. Area is the
@@ -70,7 +71,11 @@ wires, hold at FF and TT, before the ECO's swaps. r12 is the whole flow
 of commit e11c3ec from an empty build folder, routed to no marker of the
 router's checker and taken to GDS (runs/r12.rst): its figures are the
 flow's final report before the ECO, hold at FF, and its area is the
-flow's design area at global routing. r3's cell count after
+flow's design area at global routing. r13 repeats r12 from an empty
+build folder with the same flow inputs and the same result, and goes on
+with the ECO of Vt swaps alone (runs/r13.rst): its timing figures are
+the ECO's after its swaps, with the routed SPEF at each corner, hold at
+FF and TT. r3's cell count after
 the tree is the
 detailed placer's count less the taps; its placed figures were +2.1 ps,
 195.6k cells and 39,291 um2.

@@ -16,7 +16,7 @@ symbols, subtracts the interferers' reconstructed pilots and sends the
 cleaned serving pilot with the serving estimate. The chip carries four
 copies.
 
-![Run r12 after detailed routing, fill and GDS](runs/r12_route.png)
+![Run r13 after detailed routing, fill and GDS](runs/r13_route.png)
 
 The block is **not signed off**. The figures of record come from run r5
 (RTL a2d62f8, flow of commit 484e510), the only routed layout with a sign-off run: run r4's
@@ -32,18 +32,22 @@ and IR drop passes at 0.91%. Its databases were lost with an earlier
 build folder.
 
 The flow has since changed at the causes of those misses. Its newest
-layout, run r12 (runs/r12.rst: `make flow` of commit e11c3ec from an
-empty build folder), is the first layout of the block that the detailed
-router ends with no marker of its checker: eight passes in 3 h 17 min at
-14 threads, after synthesis to global routing in 73 minutes and before
-fill and GDS. The flow's final report gives setup -20.0 ps at SS (TNS
--257 ps, the in_data input paths through their delay cells; -5.7 ps
-register to register) and hold +5.1 ps at FF, before the ECO. The ECO
-(`make eco`) on it found 22 Vt swaps that leave no endpoint under the
-setup margin in its estimate, and four clock buffers for slow clock
-sinks; its router pass, the recovery, the views and the whole sign-off
-run on r12 have not run to their end. The figures below stay those of
-run r5 until they do. The changes since run r5:
+layout, that of runs r12 and r13 (runs/r12.rst, runs/r13.rst: `make
+flow` from an empty build folder, commits e11c3ec and 137fd3d, whose flow
+inputs are the same), is the first layout of the block that the detailed
+router ends with no marker of its checker: eight passes in 3 h 17 min
+(r12) and 3 h 25 min (r13) at 14 threads, with the same marker count
+after every pass. The flow's final report gives setup -20.0 ps at SS
+(TNS -257 ps) and hold +5.1 ps at FF. The ECO of run r13 (`make eco`,
+Vt swaps alone since commit e5030c6) reads -10.4 ps before its swaps,
+with the routed SPEF read at each corner, and +5.6 ps at SS and +5.2 ps
+of hold after 22 swaps (18 RVT to LVT, 4 LVT to SLVT). It leaves four
+clock pins on two tree nets at 80 to 87 ps of slew at SS and 25 data
+pins up to 337 ps at SS (limit 320 ps; the worst and one more that was
+looked up lie on one net of 72 loads behind a BUFx24), which only
+buffers and a router pass would mend. The recovery, the views and the whole sign-off run on this layout
+follow in `make signoff`; until that run is recorded, the figures below
+stay those of run r5. The changes since run r5:
 
 * Clock tree (commit 18c95af): each clock gate is copied for every group
   of at most 24 nearby flops (1,597 copies of 269 gates), so that gated
@@ -147,11 +151,16 @@ Closed:
 
 Open:
 
-* The ECO's router pass, the recovery, the hand-off views, the whole
-  sign-off run and the project's own checks on run r12's layout (routed
-  to no router marker, flow's setup -20.0 ps at SS before the ECO's
-  swaps, hold +5.1 ps at FF; runs/r12.rst). The layout picture above is
-  r12's; the figures of record below are still run r5's.
+* The recovery, the hand-off views, the whole sign-off run and the
+  project's own checks on run r13's layout (routed to no router marker;
+  after the ECO's swaps +5.6 ps of setup at SS and +5.2 ps of hold in the
+  ECO's reading; runs/r13.rst). The layout picture above is r13's; the
+  figures of record below are still run r5's.
+* Slew after the ECO of run r13: four clock pins on two tree nets at 80
+  to 87 ps at SS (limit 60 ps at TT), where a faster Vt of their BUFx12
+  drivers did not help, and 25 data pins up to 337 ps at SS (limit 320
+  ps). Both need buffers and so a router pass over the whole block
+  (ECO_BUFFERS=1), which has not been run on this layout.
 * Routing of record (run r5): 3,264 checker markers and 257 shorts, DRC
   56 markers in five rules in 148 of 736 sampled windows, LVS 132
   shorts. The padding against the first pass's markers (commit 6f0580e)
@@ -256,6 +265,8 @@ their markers again, but its schedule of passes starts anew (the
 installed OpenROAD cannot resume a pass count); this resume has not yet
 been run. In run r12, alone on the machine with 40 GB of swap, the
 first pass took 44 min 46 s and the whole route 3 h 17 min (runs/r12.rst);
-`make flow` from an empty build folder took 4 h 45 min. The ECO's router
-pass and a whole sign-off run (2 h 41 min in run r5) come on top, so
-`make signoff` from a clean checkout does not fit in eight hours.
+`make flow` from an empty build folder took 4 h 45 min, and 5 h 3 min in
+run r13 with more swap traffic. The ECO of swaps alone took about 2
+minutes in run r13; the recovery, the sign-off run and the views come
+on top (run r5's whole sign-off run took 2 h 41 min, most of it in the
+routing check, which ran at three tile sizes because it found markers).
