@@ -265,6 +265,12 @@ foreach inst [$block getInsts] {
     set cause($name) "clock tree"
     continue
   }
+  # The input delay cells are chosen for setup at SS and hold at FF
+  # together (flow/port_clock.tcl), and are marked dont_touch for that.
+  if {[$inst isDoNotTouch]} {
+    set cause($name) "dont_touch"
+    continue
+  }
   if {[census_vt_twin [$master getName] slower] eq ""} {
     set cause($name) "no slower twin"
     continue
@@ -274,7 +280,7 @@ foreach inst [$block getInsts] {
   lappend candidates $name
 }
 note "\n[llength $candidates] SLVT and LVT cells may be swapped; [llength [array names cause]] are kept:\
-    clock tree or no slower twin ([elapsed])"
+    clock tree, dont_touch or no slower twin ([elapsed])"
 
 # ---------------------------------------------------------------------------
 # Slack through a cell
