@@ -123,3 +123,40 @@ Two kinds of miss are left, both of which need buffers:
   looked up: both lie on net24603, 72 loads driven by place24620, a
   BUFx24_ASAP7_75t_SL that placement's repair inserted. A faster Vt
   cannot help a driver that is already SLVT.
+
+4 Sign-off checks with --only on the flow's layout
+==================================================
+
+`signoff run --only routing,drc,lvs -j 4` ran on the flow's 6_final
+(variant base, the layout before the ECO, whose wires the ECO and the
+recovery keep). LVS passes: every pin and port is on its net (7 of 8
+items; the eighth was the pending row of run r5's shorts, which then had
+nothing under it and has gone). ASAP7 has no LVS deck, so the check
+traced the GDS's metal and vias to the cells' pins and extracted no
+device.
+
+.. code-block:: text
+
+   FAIL  lvs          7 of 8 items passed, 303 s
+           fail pending/shorts: nothing fails under the pending row crsic:lvs:shorts: remove the row
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+The run was stopped after 31 minutes, to give the machine to the whole
+sign-off run. By then the routing check had read the router's checker
+at 17 um tiles in seven strips (65, 80, 40, 30, 86, 70 and 19 markers)
+and was confirming them at 21.3 um (2, 8, 5, 7, 5 and 1 in six strips).
+Those 28 are the kinds below, none of which the router's own last pass
+reported:
+
+.. code-block:: text
+
+      9 Lef58EolKeepOut M4
+      6 Min Width M3
+      6 Lef58EolKeepOut M3
+      3 Lef58SpacingEndOfLine M4
+      3 Lef58EolKeepOut M2
+      1 Corner Spacing M4
+
+The Min Width markers are slivers of 18 x 9 nm on M3, each beside an
+end-of-line keep-out marker on the same net. Their cause is not read
+yet. The drc check had not ended.

@@ -127,6 +127,9 @@ Closed:
   freeze; mutants 29 of 30 and 20 of 20, the survivor proved equivalent
   by scripts/mutant_equiv.sh), the flow through global placement, the
   early checks and the floorplan check.
+* LVS on run r13's layout (`signoff run --only routing,drc,lvs`,
+  commit 4a2fed8; runs/r13.rst section 4): every pin and port is on its
+  net.
 * `signoff run --only lock,size` on run r8's synthesized netlist:
   198,070 cells against the locked plan of 400,000.
 * `signoff run --only rtl` on run r7's first routed database with the
@@ -163,7 +166,10 @@ Open:
   (ECO_BUFFERS=1), which has not been run on this layout.
 * Routing of record (run r5): 3,264 checker markers and 257 shorts, DRC
   56 markers in five rules in 148 of 736 sampled windows, LVS 132
-  shorts. The padding against the first pass's markers (commit 6f0580e)
+  shorts. On run r13's layout the router ended with no marker, but
+  sign-off's routing check, stopped at its second tile size, confirmed
+  28 markers in six of seven strips (end-of-line keep-out on M2 to M4,
+  M3 slivers), and its drc check had not ended. The padding against the first pass's markers (commit 6f0580e)
   did not lower them (runs r11 and r12, runs/r11.rst section 2); run
   r12's route nonetheless ended with no marker after eight passes.
 * Setup of record: four filter paths miss by up to 9.7 ps at SS (run r5).
