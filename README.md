@@ -128,7 +128,7 @@ Closed:
   by scripts/mutant_equiv.sh), the flow through global placement, the
   early checks and the floorplan check.
 * LVS on run r13's layout (`signoff run --only routing,drc,lvs`,
-  commit 4a2fed8; runs/r13.rst section 4): every pin and port is on its
+  commit 3e3f54b; runs/r13.rst section 4): every pin and port is on its
   net.
 * `signoff run --only lock,size` on run r8's synthesized netlist:
   198,070 cells against the locked plan of 400,000.
