@@ -419,6 +419,9 @@ eco_note [format "\n== left after the swaps: %d endpoints under the margins, %d 
     $timing_left [array size slow_sinks] $early_left $electrical_left]
 set edits_left [expr {$timing_left + [array size slow_sinks] + $early_left + $electrical_left}]
 if {!$::env(ECO_TRIAL) && ($edits_left == 0 || !$::env(ECO_BUFFERS))} {
+  # Input delay cells from flows before port_clock.tcl connected their
+  # supplies reach here without them.
+  global_connect
   write_db $eco_dir/6_1_fill.odb
   set channel [open $eco_dir/swaps_only w]
   puts $channel "$edits_left items left after the swaps"

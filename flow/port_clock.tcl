@@ -418,6 +418,9 @@ proc crsic_input_delays {cells setup_margin hold_margin report_file} {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
+
+  # Cells made by dbInst_create have no supply nets until this.
+  global_connect
   estimate_parasitics -placement
   puts "port_clock.tcl: $index input delay cells"
 }

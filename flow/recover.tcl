@@ -761,5 +761,6 @@ if {[llength $table] > 60} {
 # ---------------------------------------------------------------------------
 # Database
 # ---------------------------------------------------------------------------
+global_connect
 write_db $results_dir/6_1_fill.odb
 note "\nwritten $results_dir/6_1_fill.odb ([elapsed])"
