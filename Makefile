@@ -166,7 +166,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef flow/eco.tcl
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(RESULTS)/1_synth.odb $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 		CORNERS="slow fast typical" \
 		ECO_RESULTS_DIR=$(ECO_RESULTS) ECO_REPORTS_DIR=$(ECO_REPORTS)

@@ -26,7 +26,7 @@ recover: $(RECOVER_RESULTS)/6_final.gds
 # here, ahead of its GDS.
 $(RECOVER_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_1_fill.odb flow/recover.tcl scripts/load_design.tcl
 	mkdir -p $(RECOVER_RESULTS) $(RECOVER_REPORTS)
-	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.sdc $(ECO_RESULTS)/2_floorplan.odb $(RECOVER_RESULTS)/
+	cp $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.sdc $(ECO_RESULTS)/1_synth.odb $(ECO_RESULTS)/2_floorplan.odb $(RECOVER_RESULTS)/
 	if test -f $(ECO_RESULTS)/swaps_only; then \
 		source=$(ECO_RESULTS)/6_1_fill; spef=$(RESULTS)/6_final.spef; \
 	else \
