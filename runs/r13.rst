@@ -124,39 +124,119 @@ Two kinds of miss are left, both of which need buffers:
   BUFx24_ASAP7_75t_SL that placement's repair inserted. A faster Vt
   cannot help a driver that is already SLVT.
 
-4 Sign-off checks with --only on the flow's layout
-==================================================
+4 Whole sign-off run on the flow's layout
+=========================================
 
-`signoff run --only routing,drc,lvs -j 4` ran on the flow's 6_final
-(variant base, the layout before the ECO, whose wires the ECO and the
-recovery keep). LVS passes: every pin and port is on its net (7 of 8
-items; the eighth was the pending row of run r5's shorts, which then had
-nothing under it and has gone). ASAP7 has no LVS deck, so the check
-traced the GDS's metal and vias to the cells' pins and extracted no
-device.
-
-.. code-block:: text
-
-   FAIL  lvs          7 of 8 items passed, 303 s
-           fail pending/shorts: nothing fails under the pending row crsic:lvs:shorts: remove the row
-           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
-
-The run was stopped after 31 minutes, to give the machine to the whole
-sign-off run. By then the routing check had read the router's checker
-at 17 um tiles in seven strips (65, 80, 40, 30, 86, 70 and 19 markers)
-and was confirming them at 21.3 um (2, 8, 5, 7, 5 and 1 in six strips).
-Those 28 are the kinds below, none of which the router's own last pass
-reported:
+The ECO's database has no final report of its own, and the recovery
+could not end in time for a whole run after it, so the whole run
+(`signoff run signoff/crsic.toml --record -j 10`, the configuration of
+commit 4a2fed8) was made on the flow's 6_final, the layout before the
+ECO, whose wires the ECO and the recovery keep. It took 1 h 0 min 45 s
+and wrote runs/signoff.csv. An earlier run with --only routing,drc,lvs
+on the same layout was stopped after 31 minutes for it.
 
 .. code-block:: text
 
-      9 Lef58EolKeepOut M4
-      6 Min Width M3
-      6 Lef58EolKeepOut M3
-      3 Lef58SpacingEndOfLine M4
-      3 Lef58EolKeepOut M2
-      1 Corner Spacing M4
+   PASS  lvs          7 of 7 items passed, 942 s
+   PASS  placement    4 of 4 items passed, 1070 s
+   ERROR ir           0 of 1 items passed, 1420 s
+           error run: the current of input_delay_0, input_delay_1, input_delay_2 and 277 more cannot be counted, since their supply pins are on no supply net
+   FAIL  drc          3 of 4 items passed, 1423 s
+           fail pending/rule/*: nothing fails under the pending row crsic:drc:rule/*: remove the row
+   OPEN  slack        35 of 36 items passed, 1657 s
+           fail setup/func/SS: -0.007393 ns (at least 0), in_data[41] to u_ingress.in_data_q[41]$_DFF_P_/D; 11 of 65646 endpoints miss, by 0.03732 ns in all
+   OPEN  clocks       8 of 10 items passed, 2337 s
+           fail slew/func/TT: 79.92 ps (at most 60), u_egress.out_data[206]$_DFFE_PP_/CLK; 5 of 31438 pins over
+   FAIL  routing      5 of 6 items passed, 3611 s
+           fail pending/*: nothing fails under the pending row crsic:routing:*: remove the row
+   SIGNOFF FAIL crsic (not signed off): 21 passed; failed: grid, routing, ir, drc; open: slack, clocks, electrical
 
-The Min Width markers are slivers of 18 x 9 nm on M3, each beside an
-end-of-line keep-out marker on the same net. Their cause is not read
-yet. The drc check had not ended.
+The layout checks are clean. The routing check finds no violation, open
+or short and no net above M7. The 28 markers that the --only run had
+confirmed at 21.3 um tiles were not confirmed at 13.1 um, which the
+check takes as tile-edge artefacts. DRC finds nothing in its 148 of 736
+windows (258 rules; 101,543 markers in 17 rules that stock blocks break
+too are not judged), and LVS traces every pin and port to its net. The
+routing and DRC checks fail only on their pending rows from run r5,
+which had nothing under them and have gone.
+
+.. table:: Worst slack by mode and corner, whole sign-off run on run r13's layout before the ECO
+
+   ====== ====== ============ ===========
+   Mode   Corner Setup (ps)   Hold (ps)
+   ====== ====== ============ ===========
+   func   SS     -7.4         +6.2
+   func   TT     +79.8        +8.1
+   func   FF     +108.4       +5.2
+   shift  SS     +4,461.6     +6.2
+   shift  TT     +4,556.5     +8.1
+   shift  FF     +4,599.0     +5.2
+   ====== ====== ============ ===========
+
+The setup miss is the ECO's, 11 in_data input registers (TNS -37.3 ps):
+sign-off reads -7.4 ps where the ECO read -10.4 ps on the same database.
+Hold, port skew (23.1 ps at SS against 45.2, 0 of 431 port registers
+over), pulse width and the output budgets pass. Power is 162.8 mW at TT
+on the bench workload (an estimate, since the SRAMs have a typical view
+only). The clock slew (5 pins) and the data slew (26 pins at 337.4 ps
+worst) are the misses that the ECO leaves (section 3).
+
+The grid and IR checks failed on a fault of the flow. The 280 input
+delay cells that flow/port_clock.tcl makes with dbInst_create after the
+tree never got their supply nets, so 560 supply pins were on no net and
+IR could not count their current. The cells sit on the rows, whose rails
+reach their supply pins, but the database did not connect them. Commit
+042a80c runs global_connect after the cells are made, and in the ECO
+and the recovery for databases made before.
+
+5 Leakage recovery
+==================
+
+The first `make recover` stopped after 16 minutes, at ODB-0368, on an
+attempt to swap input_delay_1, which is dont_touch. Commit 4a2fed8
+keeps dont_touch cells out of the recovery, since the input delay cells
+are chosen for setup at SS and hold at FF together. The second `make
+recover` took 41 min 31 s in all: the ECO again (with global_connect),
+the recovery's 18 min 22 s of swaps on the ECO's database with the
+routed SPEF at each corner, then the flow's final report (14 min 34 s)
+and GDS (24 s). Its
+power figures use the default input activity, not the workload's
+(RECOVER_ACTIVITY not set).
+
+.. code-block:: text
+
+   round      ps      open  swapped    setup     hold electric elapsed
+   1         160     59586    27125        3        0        0    8:39
+   2          80     34423    18052     1370        0        0   10:41
+   3          40     22619    13135     6355        0        0   13:00
+   4          20     12450     6648     3824        0        0   14:51
+   5          10      6884     2831     2047        0        0   16:05
+   6           5      4292     1653     1539        0        0   17:12
+   7           2      2686     1423     1415        0        0   18:22
+
+.. table:: Before and after the recovery, in the recovery's own reading
+
+   ====================== ============ ============
+   Figure                 Before       After
+   ====================== ============ ============
+   SLVT (cells)           18,274 8.2%  5,724 2.6%
+   LVT (cells)            49,575 22.2% 20,361 9.1%
+   RVT (cells)            154,983 69.6% 196,747 88.3%
+   leakage at TT (mW)     1.366        1.171
+   leakage at SS (mW)     3.737        2.342
+   total power at SS (mW) 500.95       460.17
+   setup at SS (ps)       +5.61        +4.91
+   hold at FF (ps)        +5.23        +9.38
+   hold at TT (ps)        +11.40       +11.87
+   slew pins over 320 ps  25           23
+   ====================== ============ ============
+
+Leakage falls by 14.2% at TT and 37.3% at SS in all, and by 58.1% and
+51.6% in the standard cells alone (the rest is the SRAMs' figure). The
+cells that stay below RVT do so for the setup margin, led by the
+substitution lanes (2,196 SLVT and 6,755 LVT), the filter and the pivot
+chain, and for the clock tree (356 SLVT and 7,777 LVT, which keep their
+masters) and the dont_touch input delay cells (28 SLVT and 100 LVT);
+8_recover_cells.tsv lists every one. The flow's final report on the
+recovered database reads -4.59 ps at SS (TNS -179 ps), against -19.97
+ps on the flow's database, which sign-off read as -7.4 ps.

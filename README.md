@@ -18,36 +18,25 @@ copies.
 
 ![Run r13 after detailed routing, fill and GDS](runs/r13_route.png)
 
-The block is **not signed off**. The figures of record come from run r5
-(RTL a2d62f8, flow of commit 484e510), the only routed layout with a sign-off run: run r4's
-global-route database after two passes of the detailed router, fill and
-GDS (runs/r5.rst). The whole sign-off run on that layout (`signoff run
-signoff/crsic.toml -D variant=r4 --record`, commit eeb338e, recorded in
-runs/signoff.csv) ends in SIGNOFF FAIL: setup misses by 9.7 ps at SS in
-four filter paths, hold by up to 21.2 ps on the reset input, four data
-pins and 14 clock pins exceed their slew limits, one port register
-misses the port skew limit, the router's checker finds 3,264 markers and
-257 shorts, DRC 56 markers in the windows it sampled and LVS 132 shorts,
-and IR drop passes at 0.91%. Its databases were lost with an earlier
-build folder.
-
-The flow has since changed at the causes of those misses. Its newest
-layout, that of runs r12 and r13 (runs/r12.rst, runs/r13.rst: `make
-flow` from an empty build folder, commits e11c3ec and 137fd3d, whose flow
-inputs are the same), is the first layout of the block that the detailed
-router ends with no marker of its checker: eight passes in 3 h 17 min
-(r12) and 3 h 25 min (r13) at 14 threads, with the same marker count
-after every pass. The flow's final report gives setup -20.0 ps at SS
-(TNS -257 ps) and hold +5.1 ps at FF. The ECO of run r13 (`make eco`,
-Vt swaps alone since commit e5030c6) reads -10.4 ps before its swaps,
-with the routed SPEF read at each corner, and +5.6 ps at SS and +5.2 ps
-of hold after 22 swaps (18 RVT to LVT, 4 LVT to SLVT). It leaves four
-clock pins on two tree nets at 80 to 87 ps of slew at SS and 25 data
-pins up to 337 ps at SS (limit 320 ps; the worst and one more that was
-looked up lie on one net of 72 loads behind a BUFx24), which only
-buffers and a router pass would mend. The recovery, the views and the whole sign-off run on this layout
-follow in `make signoff`; until that run is recorded, the figures below
-stay those of run r5. The changes since run r5:
+The block is **not signed off**. The figures of record come from run r13
+(runs/r13.rst): `make flow` of commit 137fd3d from an empty build
+folder, which the detailed router ended with no marker after eight
+passes (3 h 25 min at 14 threads), followed by the ECO of Vt swaps and
+the leakage recovery of commit 042a80c. The whole sign-off run on its
+layout (`signoff run signoff/crsic.toml --record`, configuration of
+commit 4a2fed8, recorded in runs/signoff.csv) was made on the flow's
+database before the ECO, which has the same wires. It ends in SIGNOFF
+FAIL. Routing (no violation, open or short), DRC, LVS, placement, hold
+in every mode and corner and port skew pass. Setup misses by 7.4 ps at
+SS in 11 input registers, five clock pins and 26 data pins exceed their
+slew limits, and the grid and IR checks fail because 280 input delay
+cells had no supply nets. The ECO's 22 Vt swaps mend the setup miss in
+its own reading (+5.6 ps, and +4.9 ps after the recovery), and commit
+042a80c connects the delay cells' supplies. The slew misses need
+buffers and so a router pass over the whole block, which has not been
+run. Run r5 (RTL a2d62f8, flow of commit 484e510, sign-off commit
+eeb338e) was the previous layout with a sign-off run. The changes since
+run r5:
 
 * Clock tree (commit 18c95af): each clock gate is copied for every group
   of at most 24 nearby flops (1,597 copies of 269 gates), so that gated
@@ -98,24 +87,25 @@ survivor is equivalent: scripts/mutant_equiv.sh proves it
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run that made it. Run r5's timing, IR drop
-and LVS figures are sign-off's, from the whole sign-off run on the routed
-layout. Those that involve the SRAMs are estimates, since the SRAMs have
-only a typical view.
+measured figure, with the run that made it. Sign-off's figures come from
+the whole sign-off run of commit 4a2fed8 on run r13's layout before the
+ECO (flow commit 137fd3d); the recovered layout's are the recovery's own
+reading and the project's scripts (commit 042a80c). Those that involve
+the SRAMs are estimates, since the SRAMs have only a typical view.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | -9.7 ps in func (4 endpoints, TNS -17.6 ps); TT +92.6, FF +126.4; shift +4,471.7 at SS | run r5, sign-off |
-| Hold at SS and FF | slack >= 0 | -21.2 ps at SS, -11.5 at TT, -12.1 at FF in both modes (rst_n into u_reset.port_reset_n) | run r5, sign-off |
-| Latency, last tone to cleaned pilot | <= 64 cycles | 55 | bench workload, RTL a2d62f8 |
-| Pilot interval, source always valid | <= 3 cycles | 2.12 | bench workload, RTL a2d62f8 |
-| SLVT share of cells | <= 32% | 8.0% of the routed design | run r5 (scripts/vt_census.tcl) |
-| RVT share after recovery | >= 30% | 71.5% of the routed design, no recovery run | run r5 |
-| Outline | 1.4:1, 54% at floorplan | die 314.118 x 224.370 um (1.400), 53.9% at floorplan | run r3 |
-| Signal layers | M1 to M7 | M2 to M7 routed (1,393 um on M7, none above), 5,004 router markers; run r12: M2 to M7 (3,321 um on M7), 0 router markers, not yet judged by sign-off | runs r5, r12 |
-| Static IR drop per rail | <= 3% | 0.90% VDD, 0.91% VSS (estimate) | run r5, sign-off |
+| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | -7.4 ps in func before the ECO (11 endpoints, TNS -37.3 ps); TT +79.8, FF +108.4; shift +4,461.6 at SS. After the ECO's swaps +5.6 ps and after the recovery +4.9 ps at SS in the recovery's reading | run r13: sign-off; ECO and recovery |
+| Hold at SS and FF | slack >= 0 | +6.2 ps at SS, +8.1 at TT, +5.2 at FF in both modes before the ECO; +9.4 at FF and +11.9 at TT after the recovery in its reading | run r13: sign-off; recovery |
+| Latency, last tone to cleaned pilot | <= 64 cycles | 55 | bench workload, RTL a2d62f8 (sign-off run of r13) |
+| Pilot interval, source always valid | <= 3 cycles | 2.12 | bench workload, RTL a2d62f8 (sign-off run of r13) |
+| SLVT share of cells | <= 32% | 2.6% of the recovered design (8.2% before the recovery) | run r13 (scripts/vt_census.tcl) |
+| RVT share after recovery | >= 30% | 88.3% of the recovered design (69.6% before) | run r13 (scripts/vt_census.tcl) |
+| Outline | 1.4:1, 54% at floorplan | die 314.118 x 224.370 um (1.400), 53.9% at floorplan, 62.2% of the core after routing | run r13 (scripts/utilization.tcl) |
+| Signal layers | M1 to M7 | M2 to M7 (3,321 um on M7, none above); routing check: no violation, open or short | run r13, sign-off |
+| Static IR drop per rail | <= 3% | not measured on r13: the IR check could not count 280 input delay cells without supply nets; 0.90% VDD, 0.91% VSS in run r5 (estimate) | runs r13, r5, sign-off |
 | Planned size | 200,000 cells (locked plan 400,000; size allows 1.5 times) | 198,070 synthesized, size passes | run r8's netlist, commit f3d719d |
-| Port registers near their mean | within 45.2 ps at SS | 52.4 ps (r5, sign-off); -23.1 to +25.2 ps in run r10 at global routing (clock report, placement estimate of the wires) | runs r5, r10 |
+| Port registers near their mean | within 45.2 ps at SS | 23.1 ps at SS, 0 of 431 port registers over (sign-off, before the ECO); -23.1 to +17.5 ps on the recovered layout (scripts/clock_report.tcl) | run r13 |
 
 ## Closed and open
 
@@ -127,9 +117,17 @@ Closed:
   freeze; mutants 29 of 30 and 20 of 20, the survivor proved equivalent
   by scripts/mutant_equiv.sh), the flow through global placement, the
   early checks and the floorplan check.
-* LVS on run r13's layout (`signoff run --only routing,drc,lvs`,
-  commit 3e3f54b; runs/r13.rst section 4): every pin and port is on its
-  net.
+* On run r13's layout, in the whole sign-off run (runs/r13.rst section
+  4): lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+  structure, crossings, placement, macros, routing (no violation, open
+  or short), DRC (its 148 sampled windows), LVS, power (162.8 mW at TT on
+  the workload, estimate), parasitics, corners, sdc, constrained,
+  exceptions and goals; hold in both modes at every corner and port
+  skew (23.1 ps at SS).
+* On the recovered layout of run r13: the Vt census (SLVT 2.6%, RVT
+  88.3%), utilization (53.9% at floorplan, 62.2% of the core after
+  routing) and the clock report (port registers -23.1 to +17.5 ps around
+  their mean at SS).
 * `signoff run --only lock,size` on run r8's synthesized netlist:
   198,070 cells against the locked plan of 400,000.
 * `signoff run --only rtl` on run r7's first routed database with the
@@ -154,41 +152,26 @@ Closed:
 
 Open:
 
-* The recovery, the hand-off views, the whole sign-off run and the
-  project's own checks on run r13's layout (routed to no router marker;
-  after the ECO's swaps +5.6 ps of setup at SS and +5.2 ps of hold in the
-  ECO's reading; runs/r13.rst). The layout picture above is r13's; the
-  figures of record below are still run r5's.
-* Slew after the ECO of run r13: four clock pins on two tree nets at 80
-  to 87 ps at SS (limit 60 ps at TT), where a faster Vt of their BUFx12
-  drivers did not help, and 25 data pins up to 337 ps at SS (limit 320
-  ps). Both need buffers and so a router pass over the whole block
-  (ECO_BUFFERS=1), which has not been run on this layout.
-* Routing of record (run r5): 3,264 checker markers and 257 shorts, DRC
-  56 markers in five rules in 148 of 736 sampled windows, LVS 132
-  shorts. On run r13's layout the router ended with no marker, but
-  sign-off's routing check, stopped at its second tile size, confirmed
-  28 markers in six of seven strips (end-of-line keep-out on M2 to M4,
-  M3 slivers), and its drc check had not ended. The padding against the first pass's markers (commit 6f0580e)
-  did not lower them (runs r11 and r12, runs/r11.rst section 2); run
-  r12's route nonetheless ended with no marker after eight passes.
-* Setup of record: four filter paths miss by up to 9.7 ps at SS (run r5).
-  In run r10 at global routing the ten worst setup endpoints are all
-  in_data registers (down to -5.7 ps), and the filter's squaring stage is
-  not among them; the RTL is unchanged.
-* Hold of record: rst_n into its port register, -21.2 ps at SS (run r5).
-  The flow now places that register beside the pin with its own delay
-  cells; not yet measured at sign-off.
-* Slew of record: four data pins up to 358.5 ps at SS (limit 320) and 14
-  clock pins up to 170.1 ps at TT (limit 60), run r5. Global routing now
-  repairs with a 20% margin and the tree buffers its wires every 60 um;
-  neither is measured on a routed layout yet.
-* Port skew of record: 52.4 ps at SS (run r5, limit 45.2 ps).
+* Setup at SS in sign-off: -7.4 ps in 11 in_data registers on run r13's
+  layout before the ECO. The ECO's swaps and the recovery carry +4.9 ps
+  in the recovery's reading; sign-off's timing of the recovered layout
+  is in runs/r13.rst where it ran.
+* Slew: five clock pins up to 79.9 ps at TT (limit 60 ps), on two tree
+  nets whose BUFx12 drivers a faster Vt did not help, and 26 data pins
+  up to 337.4 ps at SS (limit 320 ps), on a net of 72 loads behind an
+  SLVT BUFx24. Both need buffers and so a router pass over the whole
+  block (ECO_BUFFERS=1), which has not been run on this layout.
+* Grid and IR drop: the 280 input delay cells of run r13's layout had no
+  supply nets (560 pins), so IR could not be counted. Commit 042a80c
+  connects them in the flow, the ECO and the recovery.
+* A whole sign-off run on the recovered layout, the hand-off views of
+  run r13, the scan shift simulation of its netlist, the view check's
+  failure on a bad view, and release 1.0.
+* The padding against the first router pass's markers (commit 6f0580e)
+  did not lower them (runs r11 to r13); the route still ends with none,
+  after eight passes.
 * The clock gates' enables: copying the gates costs up to 617 ps on
   their enables before repair (run r9), which setup repair takes back.
-* Leakage recovery, the Vt census of a recovered layout, the hand-off
-  views of a new layout (the shift mode's SDC is not yet written as a
-  view) and release 1.0.
 
 ## Layout of the repository
 
