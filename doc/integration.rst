@@ -17,13 +17,13 @@ west and sends the cleaned serving pilots with the serving channel
 estimate on a 256-bit egress stream to the east (the interface
 specification, sections 3 and 4). The chip contains four instances.
 
-The block is not signed off. The best routed layout of record is that of
-run r5 (RTL a2d62f8, flow of commit 484e510), and its figures are those
-of commit eeb338e. Its databases and hand-off views were lost with an
-earlier build folder. The newest layout (run r10, flow of commit 1a5bcb8)
-has reached global routing but not detailed routing. Every figure below
-that comes from a run will change with the final layout. The open items
-are listed in section 7.
+The block is not signed off. The layout of record is that of run r13
+(flow of commit 137fd3d, routed with no router marker), with the ECO's
+Vt swaps and the leakage recovery of commit 042a80c. Its whole sign-off
+run (configuration of commit 4a2fed8) was made on the flow's database
+before the ECO, which has the same wires. Every figure below that comes
+from a run will change with the final layout. The open items are listed
+in section 7.
 
 2 Outline and pins
 ==================
@@ -140,23 +140,20 @@ specification's limit.
 The Liberty views are written from a layout with its clock tree built and
 the clock propagated. Their setup, hold and clock-to-output arcs are
 referred to the clk pin and include the tree's insertion delay, which the
-timing model also carries as clock tree path arcs on clk. No insertion delay of
-the final layout exists. The figures below are at SS. Those of run r5
-come from its clock report (recorded in commit 774ec3e), and those of run
-r10 from its clock tree, with placement parasitics.
+timing model also carries as clock tree path arcs on clk. The figures
+below come from the clock report (scripts/clock_report.tcl) on run r13's
+recovered layout, with its extracted parasitics.
 
-.. table:: Clock insertion delay at SS
+.. table:: Clock insertion delay, run r13
 
    ============================= ==========================================
    Item                          Value
    ============================= ==========================================
-   registers, run r5 (routed)    398.7 to 522.1 ps, mean 465.0 ps
-   registers, run r10 (tree)     mean 519.9 ps
-   SRAM clock pins               28 to 52 ps before the mean in run r5
-                                 (aim 60 ps)
-   431 port registers, run r10   -22.2 to +21.2 ps around the registers'
-                                 mean
-   TT and FF                     no figure recorded
+   registers at SS               353.7 to 457.3 ps, mean 418.6 ps
+   registers at FF               204.4 to 271.5 ps, mean 237.9 ps
+   SRAM clock pins at SS         36.7 to 55.8 ps before the mean (aim 60 ps)
+   431 port registers at SS      -23.1 to +17.5 ps around their mean
+   431 port registers at FF      -10.2 to +15.0 ps around their mean
    ============================= ==========================================
 
 4 Reset and scan
@@ -256,19 +253,21 @@ The specification's limit is 3% static IR drop per rail, counting 3 mW
 for each SRAM (the block specification, section 7). This limit is the
 share of the chip's budget that each instance takes. The chip's drop
 budget itself is not given in the block's documents. The figures below
-are sign-off's on the layout of run r5 (commit eeb338e), with the bench's
-workload activity on the final netlist and each rail fed at its supply
-pins. All three are estimates, because the SRAMs have only a typical view
-(section 6.3).
+are sign-off's, with the bench's workload activity on the final netlist
+and each rail fed at its supply pins. The power is that of run r13's
+layout before the ECO. Its IR check could not run, because 280 input
+delay cells had no supply nets, so the drop is still run r5's (commit
+eeb338e). All three are estimates, because the SRAMs have only a
+typical view (section 6.3).
 
-.. table:: Power and IR drop, run r5
+.. table:: Power and IR drop, runs r13 and r5
 
    ====================== ================================ ===================
    Figure                 Value                            Note
    ====================== ================================ ===================
-   power at the workload  154.249 mW                       estimate
-   static drop, VDD       0.90%                            estimate
-   static drop, VSS       0.91%                            estimate
+   power at the workload  162.8 mW at TT, run r13          estimate
+   static drop, VDD       0.90%, run r5                    estimate
+   static drop, VSS       0.91%, run r5                    estimate
    ====================== ================================ ===================
 
 6 Hand-off views
@@ -279,18 +278,18 @@ pins. All three are estimates, because the SRAMs have only a typical view
 
 The views are written from the final database of the flow. After the
 flow to GDS, ``make`` runs two more stages on the routed block. The ECO
-(flow/eco.tcl, ``make eco``) first repairs setup and hold by Vt swaps,
-each to a faster or slower flavour of the same footprint, so that the
-wires stay as they are. Clock slew, early port registers, data slew and
-the timing misses that remain are then repaired with buffers, resizing
-and new routes. The leakage recovery (flow/recover.tcl, ``make recover``)
-then swaps cells with slack to a slower Vt of the same footprint, within
-the ECO's margins, and moves no cell. ``make`` finally writes the views
-from the recovered database and checks them against it (``make views``).
-``make signoff`` runs all of these stages, then the whole sign-off run
-and the project's checks on the recovered layout. Neither the ECO with Vt
-swaps nor the leakage recovery has yet run on a routed layout, and
-neither has figures.
+(flow/eco.tcl, ``make eco``) repairs setup and hold by Vt swaps, each
+to a faster or slower flavour of the same footprint, so that the wires
+stay as they are. Buffers for clock slew, early port registers, data
+slew and the timing misses that remain need a router pass over the
+whole block and run only with ECO_BUFFERS=1. The leakage recovery
+(flow/recover.tcl, ``make recover``) then swaps cells with slack to a
+slower Vt of the same footprint, within the ECO's margins, and moves no
+cell. ``make`` finally writes the views from the recovered database and
+checks them against it (``make views``). ``make signoff`` runs all of
+these stages, the whole sign-off run and the project's checks on the
+recovered layout. In run r13 the ECO made 22 swaps and the recovery
+raised RVT from 69.6% to 88.3% of the cells (runs/r13.rst).
 
 6.2 Views
 ---------
@@ -357,37 +356,28 @@ and are estimates.
 7 Open items
 ============
 
-The whole sign-off run on the layout of run r5 (commit eeb338e) ends in
-SIGNOFF FAIL with 20 checks passed. The open items below are those
-pending in the sign-off configuration and in the block overview. Figures
-without a run named are those of run r5.
+The whole sign-off run on run r13's layout before the ECO (configuration
+of commit 4a2fed8) ends in SIGNOFF FAIL with 21 checks passed. Routing,
+DRC, LVS, hold and port skew pass. The open items below are those
+pending in the sign-off configuration and in the block overview.
 
 .. table:: Open items
 
    ========== ================================================================
    Item       State
    ========== ================================================================
-   layout     nothing of the current flow routed in detail, with run r10 (flow
-              of commit 1a5bcb8) at global routing and sign-off of run r6's
-              ECO layout unfinished
-   repair     ECO with Vt swaps and leakage recovery (section 6.1) not yet
-              run on a routed layout
-   setup      -9.7 ps at SS in func, 4 of 64,049 endpoints, TNS -17.6 ps
-   hold       rst_n into u_reset.port_reset_n at -21.2 ps at SS, -11.5 ps at
-              TT and -12.1 ps at FF in both modes, and two filter paths at
-              FF at -4.8 and -0.1 ps
-   data slew  4 pins over the specification's 320 ps limit at SS, worst
-              358.5 ps
-   clock slew 14 of 31,438 clock pins over the specification's 60 ps limit at
-              TT, worst 170.1 ps, with tree wires buffered every 60 um since
-              commit 52d1105 but not yet measured on a routed layout
-   port skew  52.4 ps at SS against the limit of section 3.2, with only run
-              r10's tree measured since (section 3.3) and no routed layout
-   routing    3,264 markers of the router's checker, 257 shorts
-   DRC        56 markers in five rules in 148 of 736 sampled windows
-   LVS        132 shorts
-   views      none of a final layout (section 6.2)
+   setup      -7.4 ps at SS in func before the ECO, 11 in_data registers;
+              +4.9 ps after the ECO and the recovery in the recovery's own
+              reading
+   data slew  26 pins over the 320 ps limit at SS, worst 337.4 ps, on a net
+              of 72 loads behind an SLVT BUFx24
+   clock slew 5 of 31,438 clock pins over the 60 ps limit at TT, worst
+              79.9 ps
+   grid, IR   280 input delay cells without supply nets in run r13's
+              database, connected since commit 042a80c
+   sign-off   no whole run on the recovered layout yet
+   views      section 6.2
    ========== ================================================================
 
-Until the hold miss on rst_n is repaired, the top cannot count on its
-0 ps minimum input delay (section 3.2).
+Hold passes at every corner in both modes (+5.2 ps at FF, run r13), so
+the top can count on the 0 ps minimum input delay of section 3.2.
