@@ -411,6 +411,10 @@ proc crsic_input_delays {cells setup_margin hold_margin report_file} {
   }
   close $report
 
+  # Cells made by dbInst_create have no supply nets until this, and
+  # global_connect skips dont_touch cells.
+  global_connect
+
   # kept from repair once all are in, since a kept net cannot be reconnected
   for {set i 0} {$i < $index} {incr i} {
     set inst [[ord::get_db_block] findInst input_delay_$i]
@@ -418,9 +422,6 @@ proc crsic_input_delays {cells setup_margin hold_margin report_file} {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
-
-  # Cells made by dbInst_create have no supply nets until this.
-  global_connect
   estimate_parasitics -placement
   puts "port_clock.tcl: $index input delay cells"
 }
