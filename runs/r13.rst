@@ -240,3 +240,56 @@ masters) and the dont_touch input delay cells (28 SLVT and 100 LVT);
 8_recover_cells.tsv lists every one. The flow's final report on the
 recovered database reads -4.59 ps at SS (TNS -179 ps), against -19.97
 ps on the flow's database, which sign-off read as -7.4 ps.
+
+6 Project's checks and views on the recovered layout
+====================================================
+
+The project's own scripts ran on the recovered database (commit
+042a80c):
+
+.. code-block:: text
+
+   PASS SLVT share 2.6% of cells, limit 32%
+   PASS RVT share 88.3% of cells, at least 30% after the Vt recovery
+   VT-CENSUS PASS
+   PASS utilization at floorplan 53.9% (synthesized (1_synth.odb) cells 27934.6 um2, SRAMs 9129.1 um2), target 54% within 1 points
+     cells and SRAMs / core        62.2%
+   UTILIZATION PASS
+   corner    mean-all  min-mean  max-mean    spread     worst
+   slow          +0.1     -23.1     +17.5      40.6      23.1
+   fast          +1.0     -10.2     +15.0      25.2      15.0
+   CLOCK-REPORT PASS
+   chains: 16, 31438 scan flops, 1964 to 1965 per chain
+   chain 15   1965 flops   2029 bits   1027 toggles      0 mismatches
+   SCAN-SHIFT PASS
+
+The utilization script first stopped because the recovered variant had
+no 1_synth.odb; the ECO and recovery rules now copy it (commit f96a5c7).
+Insertion delay at SS is 353.7 to 457.3 ps (mean 418.6 ps), and the SRAM
+clock pins lie 36.7 to 55.8 ps before the mean. The four-state reset
+simulation and the mutant equivalence proof, which read the RTL, were
+not run again.
+
+`make views FLOW_VARIANT=base_eco_recover` wrote and checked every view
+in 11 min 39 s (one session a corner, from an SDC without
+set_driving_cell for the timing models): LEF with 449 pins, Liberty at
+SS, TT and FF, the netlist (222,840 instances), SPEF (222,002 nets), the
+SDC of both modes and the GDS. The check was then run on a copy of the
+views whose LEF lacks the pin in_valid (`make views-check
+VIEW_DIR=...`), and failed as it must, with exit status 2:
+
+.. code-block:: text
+
+   views: FAIL crsic.lef pins differ from the database: missing {in_valid}, extra {}
+
+Each Liberty view has five in_tag inputs and scan_en without a setup arc
+and out_tag[1], [14] and [15] without an arc.
+
+The recovered database still has its 560 supply pins on no net. The
+global_connect that commit 042a80c added skips dont_touch cells, as the
+input delay cells are (ODB-0383), and sign-off's grid check on the
+recovered layout failed as on the flow's. Commit 76b1a24 connects the
+cells before they are marked, and has the ECO and the recovery lift the
+mark for global_connect. A trial of that code on the recovered database
+(a script outside the flow, which wrote nothing) left no supply pin on
+no net, against 560 before. The recovery was not run again with it.
