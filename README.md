@@ -126,8 +126,10 @@ Closed:
   skew (23.1 ps at SS).
 * On the recovered layout of run r13: the Vt census (SLVT 2.6%, RVT
   88.3%), utilization (53.9% at floorplan, 62.2% of the core after
-  routing) and the clock report (port registers -23.1 to +17.5 ps around
-  their mean at SS).
+  routing), the clock report (port registers -23.1 to +17.5 ps around
+  their mean at SS), the scan shift simulation through all 16 chains (no
+  mismatch) and the hand-off views, written and checked by `make views`;
+  the view check was seen failing on a copy whose LEF lacks a pin.
 * `signoff run --only lock,size` on run r8's synthesized netlist:
   198,070 cells against the locked plan of 400,000.
 * `signoff run --only rtl` on run r7's first routed database with the
@@ -161,12 +163,13 @@ Open:
   up to 337.4 ps at SS (limit 320 ps), on a net of 72 loads behind an
   SLVT BUFx24. Both need buffers and so a router pass over the whole
   block (ECO_BUFFERS=1), which has not been run on this layout.
-* Grid and IR drop: the 280 input delay cells of run r13's layout had no
-  supply nets (560 pins), so IR could not be counted. Commit 042a80c
-  connects them in the flow, the ECO and the recovery.
-* A whole sign-off run on the recovered layout, the hand-off views of
-  run r13, the scan shift simulation of its netlist, the view check's
-  failure on a bad view, and release 1.0.
+* Grid and IR drop: the 280 input delay cells of run r13's layout have
+  no supply nets (560 pins), because global_connect skips dont_touch
+  cells, so IR could not be counted, on the flow's layout and on the
+  recovered one. Commit 76b1a24 connects them in the flow, the ECO and
+  the recovery (seen in a trial on the recovered database), and has not
+  yet run in the flow.
+* A whole sign-off run on the recovered layout, and release 1.0.
 * The padding against the first router pass's markers (commit 6f0580e)
   did not lower them (runs r11 to r13); the route still ends with none,
   after eight passes.
