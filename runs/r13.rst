@@ -293,3 +293,38 @@ cells before they are marked, and has the ECO and the recovery lift the
 mark for global_connect. A trial of that code on the recovered database
 (a script outside the flow, which wrote nothing) left no supply pin on
 no net, against 560 before. The recovery was not run again with it.
+
+7 Sign-off checks on the recovered layout
+=========================================
+
+`signoff run -D variant=base_eco_recover --only
+grid,slack,clocks,electrical,power,ir,corners,parasitics -j 5` ran on
+the recovered layout, with the pending list of commit f96a5c7. Setup and hold pass in both modes at every
+corner:
+
+.. table:: Worst slack by mode and corner, recovered layout of run r13
+
+   ====== ====== ============ ===========
+   Mode   Corner Setup (ps)   Hold (ps)
+   ====== ====== ============ ===========
+   func   SS     +3.1         +9.2
+   func   TT     +80.1        +8.4
+   func   FF     +108.6       +6.5
+   shift  SS     +4,465.9     +9.2
+   shift  TT     +4,557.5     +8.4
+   shift  FF     +4,597.3     +6.5
+   ====== ====== ============ ===========
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1049 s
+   OPEN  electrical   11 of 13 items passed, 1041 s
+           fail slew/func/FF: 23 pins over; worst _239176_/A2 0.3316 ns (at most 0.32), _239182_/A2 0.3315 ns (at most 0.32)
+   FAIL  grid         6 of 7 items passed, 749 s
+
+The worst setup path at SS is the output budget of in_ready (+3.1 ps),
+then scan_out[5] (+3.5 ps) and a correlator register (+4.9 ps). The
+recovery's own reading was +4.91 ps, so its margin of 5 ps left about
+2 ps less than it meant at sign-off. The 23 slew pins are those that the
+recovery reported. The grid check fails on the 560 supply pins of
+section 6.

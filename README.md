@@ -30,11 +30,12 @@ FAIL. Routing (no violation, open or short), DRC, LVS, placement, hold
 in every mode and corner and port skew pass. Setup misses by 7.4 ps at
 SS in 11 input registers, five clock pins and 26 data pins exceed their
 slew limits, and the grid and IR checks fail because 280 input delay
-cells had no supply nets. The ECO's 22 Vt swaps mend the setup miss in
-its own reading (+5.6 ps, and +4.9 ps after the recovery), and commit
-042a80c connects the delay cells' supplies. The slew misses need
-buffers and so a router pass over the whole block, which has not been
-run. Run r5 (RTL a2d62f8, flow of commit 484e510, sign-off commit
+cells have no supply nets. On the recovered layout, sign-off's timing
+checks (`--only`) pass setup and hold in both modes at every corner
+(+3.1 ps of setup at SS), and 23 data pins stay over the slew limit.
+The slew misses need buffers and so a router pass over the whole
+block, which has not been run. Commit 76b1a24 connects the delay cells'
+supplies, and has not yet run in the flow. Run r5 (RTL a2d62f8, flow of commit 484e510, sign-off commit
 eeb338e) was the previous layout with a sign-off run. The changes since
 run r5:
 
@@ -95,8 +96,8 @@ the SRAMs are estimates, since the SRAMs have only a typical view.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | -7.4 ps in func before the ECO (11 endpoints, TNS -37.3 ps); TT +79.8, FF +108.4; shift +4,461.6 at SS. After the ECO's swaps +5.6 ps and after the recovery +4.9 ps at SS in the recovery's reading | run r13: sign-off; ECO and recovery |
-| Hold at SS and FF | slack >= 0 | +6.2 ps at SS, +8.1 at TT, +5.2 at FF in both modes before the ECO; +9.4 at FF and +11.9 at TT after the recovery in its reading | run r13: sign-off; recovery |
+| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | +3.1 ps in func on the recovered layout (in_ready output budget); TT +80.1, FF +108.6; shift +4,465.9 at SS. Before the ECO -7.4 ps (11 in_data registers) | run r13, sign-off (--only timing checks on the recovered layout; whole run before the ECO) |
+| Hold at SS and FF | slack >= 0 | +9.2 ps at SS, +8.4 at TT, +6.5 at FF in both modes on the recovered layout | run r13, sign-off (--only) |
 | Latency, last tone to cleaned pilot | <= 64 cycles | 55 | bench workload, RTL a2d62f8 (sign-off run of r13) |
 | Pilot interval, source always valid | <= 3 cycles | 2.12 | bench workload, RTL a2d62f8 (sign-off run of r13) |
 | SLVT share of cells | <= 32% | 2.6% of the recovered design (8.2% before the recovery) | run r13 (scripts/vt_census.tcl) |
@@ -154,10 +155,6 @@ Closed:
 
 Open:
 
-* Setup at SS in sign-off: -7.4 ps in 11 in_data registers on run r13's
-  layout before the ECO. The ECO's swaps and the recovery carry +4.9 ps
-  in the recovery's reading; sign-off's timing of the recovered layout
-  is in runs/r13.rst where it ran.
 * Slew: five clock pins up to 79.9 ps at TT (limit 60 ps), on two tree
   nets whose BUFx12 drivers a faster Vt did not help, and 26 data pins
   up to 337.4 ps at SS (limit 320 ps), on a net of 72 loads behind an
