@@ -358,7 +358,9 @@ and are estimates.
 
 The whole sign-off run on run r13's layout before the ECO (configuration
 of commit 4a2fed8) ends in SIGNOFF FAIL with 21 checks passed. Routing,
-DRC, LVS, hold and port skew pass. The open items below are those
+DRC, LVS, hold and port skew pass. On the recovered layout, sign-off's
+timing checks pass setup (+3.1 ps at SS) and hold in both modes at every
+corner. The open items below are those
 pending in the sign-off configuration and in the block overview.
 
 .. table:: Open items
@@ -366,11 +368,8 @@ pending in the sign-off configuration and in the block overview.
    ========== ================================================================
    Item       State
    ========== ================================================================
-   setup      -7.4 ps at SS in func before the ECO, 11 in_data registers;
-              +4.9 ps after the ECO and the recovery in the recovery's own
-              reading
-   data slew  26 pins over the 320 ps limit at SS, worst 337.4 ps, on a net
-              of 72 loads behind an SLVT BUFx24
+   data slew  23 pins over the 320 ps limit on the recovered layout, worst
+              331.6 ps, on a net of 72 loads behind an SLVT BUFx24
    clock slew 5 of 31,438 clock pins over the 60 ps limit at TT, worst
               79.9 ps
    grid, IR   280 input delay cells without supply nets in run r13's
@@ -379,5 +378,6 @@ pending in the sign-off configuration and in the block overview.
    views      section 6.2
    ========== ================================================================
 
-Hold passes at every corner in both modes (+5.2 ps at FF, run r13), so
+Hold passes at every corner in both modes (+6.5 ps at FF on run r13's
+recovered layout), so
 the top can count on the 0 ps minimum input delay of section 3.2.
