@@ -173,6 +173,13 @@ Open:
 * The clock gates' enables: copying the gates costs up to 617 ps on
   their enables before repair (run r9), which setup repair takes back.
 
+## Release
+
+No release has been made, and release 1.0 has no commit yet. It waits
+for a clean-checkout `make signoff` whose whole sign-off run is on the
+recovered layout. Run r13 ran the same steps in parts (runs/r13.rst),
+with the whole run on the layout before the ECO.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -256,6 +263,8 @@ been run. In run r12, alone on the machine with 40 GB of swap, the
 first pass took 44 min 46 s and the whole route 3 h 17 min (runs/r12.rst);
 `make flow` from an empty build folder took 4 h 45 min, and 5 h 3 min in
 run r13 with more swap traffic. The ECO of swaps alone took about 2
-minutes in run r13; the recovery, the sign-off run and the views come
-on top (run r5's whole sign-off run took 2 h 41 min, most of it in the
-routing check, which ran at three tile sizes because it found markers).
+minutes in run r13, the recovery with its final report 42 minutes, the
+whole sign-off run 1 h 1 min at 10 cores and the views 12 minutes, so
+`make signoff` from a clean checkout comes to about seven hours (run
+r5's sign-off run took 2 h 41 min, most of it in a routing check that
+had markers to confirm).
