@@ -328,3 +328,18 @@ recovery's own reading was +4.91 ps, so its margin of 5 ps left about
 2 ps less than it meant at sign-off. The 23 slew pins are those that the
 recovery reported. The grid check fails on the 560 supply pins of
 section 6.
+
+The run ended in SIGNOFF FAIL (4 passed; failed grid and IR; open
+clocks and electrical) after 29 minutes. Port skew passes on the
+recovered layout, and the clock slew miss stays at 5 pins (79.8 ps at
+TT). Power at the workload is 160.7 mW at TT, against 162.8 mW before
+the ECO and the recovery (an estimate, with the SRAMs' typical view).
+IR could not be counted, for the same 280 cells without supply nets.
+
+8 Not run
+=========
+
+The ECO's buffer edits and their router pass (ECO_BUFFERS=1), a whole
+sign-off run on the recovered layout, the flow, ECO and recovery with
+commit 76b1a24's supply connection, `make route-resume`, and the
+four-state reset simulation and mutant proof (the RTL is unchanged).
