@@ -420,19 +420,8 @@ eco_note [format "\n== left after the swaps: %d endpoints under the margins, %d 
 set edits_left [expr {$timing_left + [array size slow_sinks] + $early_left + $electrical_left}]
 if {!$::env(ECO_TRIAL) && ($edits_left == 0 || !$::env(ECO_BUFFERS))} {
   # Input delay cells from flows before port_clock.tcl connected their
-  # supplies reach here without them. global_connect skips dont_touch
-  # cells, which they are, so the mark is lifted for it.
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend held $inst
-    }
-  }
-  global_connect
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
+  # supplies reach here without them.
+  census_connect_supplies
   write_db $eco_dir/6_1_fill.odb
   set channel [open $eco_dir/swaps_only w]
   puts $channel "$edits_left items left after the swaps"

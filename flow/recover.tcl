@@ -762,18 +762,7 @@ if {[llength $table] > 60} {
 # Database
 # ---------------------------------------------------------------------------
 # Input delay cells from flows before port_clock.tcl connected their
-# supplies come without them. global_connect skips dont_touch cells,
-# which they are, so the mark is lifted for it.
-set held {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
-global_connect
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
+# supplies come without them.
+census_connect_supplies
 write_db $results_dir/6_1_fill.odb
 note "\nwritten $results_dir/6_1_fill.odb ([elapsed])"

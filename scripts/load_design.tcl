@@ -271,3 +271,18 @@ proc census_read_liberty {corners} {
         census_say "liberty: $corner, [llength $files] files"
     }
 }
+
+# global_connect skips dont_touch cells, so the mark is lifted for it
+proc census_connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
