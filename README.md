@@ -213,7 +213,8 @@ It runs the model's tests, then side by side the sign-off function checks
 placement, which runs without its timing-driven mode and is legalized
 for the early sign-off checks (lock, placement, exceptions, constrained,
 sdc) and the floorplan check (scripts/check_floorplan.py). Continuous
-integration passed in 23 min 42 s on commit 137fd3d, with an empty
+integration passed in 23 min 42 s on commit 137fd3d, and `.ci/run`
+in a clean clone of commit 5b42805 in 24 min 32 s, with an empty
 environment and home folder (earlier, with placement in its timing mode
 and the function checks first: 83 to 87 min). Synthesis takes about 9
 minutes of it and global placement 12, so the aim of 20 minutes is not
