@@ -10,6 +10,10 @@ load_design $eco_stage.odb $eco_stage.sdc
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
+# Input delay cells from flows before port_clock.tcl connected their
+# supplies come without them.
+census_connect_supplies
+
 set eco_dir     $::env(ECO_RESULTS_DIR)
 set eco_reports $::env(ECO_REPORTS_DIR)
 file mkdir $eco_dir $eco_reports
@@ -419,9 +423,6 @@ eco_note [format "\n== left after the swaps: %d endpoints under the margins, %d 
     $timing_left [array size slow_sinks] $early_left $electrical_left]
 set edits_left [expr {$timing_left + [array size slow_sinks] + $early_left + $electrical_left}]
 if {!$::env(ECO_TRIAL) && ($edits_left == 0 || !$::env(ECO_BUFFERS))} {
-  # Input delay cells from flows before port_clock.tcl connected their
-  # supplies reach here without them.
-  census_connect_supplies
   write_db $eco_dir/6_1_fill.odb
   set channel [open $eco_dir/swaps_only w]
   puts $channel "$edits_left items left after the swaps"

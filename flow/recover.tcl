@@ -761,8 +761,5 @@ if {[llength $table] > 60} {
 # ---------------------------------------------------------------------------
 # Database
 # ---------------------------------------------------------------------------
-# Input delay cells from flows before port_clock.tcl connected their
-# supplies come without them.
-census_connect_supplies
 write_db $results_dir/6_1_fill.odb
 note "\nwritten $results_dir/6_1_fill.odb ([elapsed])"

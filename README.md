@@ -163,9 +163,9 @@ Open:
 * Grid and IR drop: the 280 input delay cells of run r13's layout have
   no supply nets (560 pins), because global_connect skips dont_touch
   cells, so IR could not be counted, on the flow's layout and on the
-  recovered one. Commit 76b1a24 connects them in the flow, the ECO and
-  the recovery (seen in a trial on the recovered database), and has not
-  yet run in the flow.
+  recovered one. Commit 76b1a24 connects them in the flow, and the ECO
+  connects them on older databases (seen in a trial on the recovered
+  database); neither has run in the flow yet.
 * A whole sign-off run on the recovered layout, and release 1.0.
 * The padding against the first router pass's markers (commit 6f0580e)
   did not lower them (runs r11 to r13); the route still ends with none,
