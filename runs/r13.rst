@@ -291,7 +291,7 @@ input delay cells are (ODB-0383), and sign-off's grid check on the
 recovered layout failed as on the flow's. Commit 76b1a24 connects the
 cells before they are marked, and the ECO lifts the mark for
 global_connect on databases made before (once, as it loads them, since
-commit %s; the recovery reads the ECO's database). A trial of that code
+commit 85a963f; the recovery reads the ECO's database). A trial of that code
 on the recovered database (a script outside the flow, which wrote
 nothing) left no supply pin on no net, against 560 before. Neither the
 ECO nor the recovery was run again with it.
