@@ -194,7 +194,10 @@ scan_out[i] on the south edge. SDFHx1 has only QN, so each flop inverts.
 scan_en high selects the scan inputs and opens the clock gates through
 their test enables. It must be low in functional operation. Shift runs
 in the shift mode of section 3.1 with the budgets of section 3.2. The RTL
-ties scan_out low, and the chains exist only in the netlist.
+ties scan_out low, and the chains exist only in the netlist. The function
+does not hold in shift mode, which can start after any functional cycle. A
+reset after shift mode restores it, and the RTL's assertions stay off from
+the first cycle with scan_en high until that reset has acted.
 
 .. table:: Scan chains
 

@@ -23,9 +23,10 @@ clock, clk, and one synchronous active-low reset, rst_n.
 
 The ports are listed in the table below. Every in_* input is captured in a
 flip-flop with no logic in front, and every output comes straight from a
-flip-flop. out_ready steers only the egress output register and its skid
-entries. The pipeline's advance is derived from registered state, never
-from a port.
+flip-flop. in_valid also reaches the in_ready flip-flop through one gate,
+so that in_ready falls after a transfer (section 5). out_ready steers only
+the egress output register and its skid entries. The pipeline's advance is
+derived from registered state, never from a port.
 
 .. table:: Ports
 
@@ -193,14 +194,39 @@ All other bits are zero. A configuration status carries the header fields
 of the last symbol that was opened (zero after reset), and error, prev and
 pilots are 0. A stored n_int of 3 is reported as 2.
 
+With out_ready high, a status packet is transferred at most 64 cycles after
+the transfer of the beat that triggered it. That beat is the configuration
+beat, or the beat that closed the symbol (section 6.2). The bound holds for
+any number and spacing of configuration beats.
+
 5 Flow control
 ==============
 
 in_ready and out_valid come straight from flip-flops, so in_ready is a
 registered grant. A beat offered while in_ready is low is not taken, and the
-source must hold it. The block takes at most one ingress beat every two
-cycles, and fewer while it emits two pilots for one beat (section 6.1) or
-waits for the pipeline to drain ahead of a header (section 6.2).
+source must hold it. in_ready is low in the cycle after every transfer, so
+the block takes at most one ingress beat every two cycles. Otherwise
+in_ready is high whenever the block can take the next beat, and it stays
+high until a beat is transferred. A beat offered in any later cycle is
+therefore taken in the cycle in which it is offered, except in the cases of
+the following table. A source that sends one pilot every three cycles thus
+takes 1,197 cycles for the 400 pilot beats of a burst, plus those stalls.
+
+.. table:: Ingress stalls
+
+   ======================================= ==================================
+   Condition                               The next beat is taken
+   ======================================= ==================================
+   the previous beat was a configuration   at the latest at the sixth edge
+   beat or a pilot beat of tone 2 or 199   after that beat's transfer, when
+                                           offered by then
+   the previous beat closed a symbol       once the close's pilots and
+                                           status have entered the pipeline
+   the previous beat was a header          once the header has been
+                                           accepted (section 6.2)
+   egress backpressure                     once the pipeline advances again
+   reset                                   as section 7 gives
+   ======================================= ==================================
 
 out_ready may change in any cycle. A beat is held on out_data and out_tag
 until it is taken.

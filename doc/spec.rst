@@ -62,6 +62,7 @@ RTL. The cell counts are estimates until the first synthesis.
                      memory schedule
    canceller         tone read-back, subtraction, scaling        2
    egress            output register, two skid entries, status   2
+                     queue of 25 entries
    ================= =========================================== ===========
 
 LANES, the number of substitution lanes, is 2. A lane solves one antenna a
@@ -289,10 +290,17 @@ for phase 0, and 2 more for the second pilot of a double emission), the
 filter 5, the canceller 2 and the egress 2. The bench's workload run
 measures a worst latency of 55 cycles (``FIGURE latency_cycles``).
 
-The block takes a beat every 2 cycles, and the header of each symbol waits
-for the pipeline to drain. The workload run measures 2.12 cycles per pilot
-beat (``FIGURE pilot_interval_cycles``) with the source always valid, inside
-the FFT engine's one pilot every 3 cycles.
+A status packet takes the same path. The egress keeps the status words in
+a queue, written when the window emits a status and read 49 advances later.
+The window emits in slots two advances apart, so at most 25 statuses are in
+flight, and the queue has 25 entries. A status is therefore never held in
+the window, however many configuration beats arrive.
+
+The block takes at most one beat every 2 cycles, and the header of each
+symbol waits for the pipeline to drain. The workload run measures 2.12
+cycles per pilot beat (``FIGURE pilot_interval_cycles``) with the source
+always valid. A source paced at the FFT engine's one pilot every 3 cycles is
+taken at its own rate, apart from the stalls of interface section 5.
 
 5 Memories
 ==========

@@ -66,6 +66,10 @@ export PRE_FLOORPLAN_TCL   = $(HOOK_DIR)/floorplan.tcl
 # Cell area (um2) to size the core with while the netlist lacks its logic
 export PLANNED_CELL_AREA  ?=
 
+# The outline of the frozen RTL, kept for its repairs (floorplan.tcl)
+export CORE_ROWS          = 821
+export CORE_SITES         = 5747
+
 export POST_FLOORPLAN_TCL  = $(HOOK_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HOOK_DIR)/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 2

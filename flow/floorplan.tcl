@@ -23,6 +23,10 @@
 #
 # The first top has the ports and SRAMs but hardly any logic. Such a netlist
 # is sized with the planned cell area (PLANNED_CELL_AREA, um2) instead.
+#
+# The outline of the frozen RTL (821 rows of 5747 sites, die 314.118 x
+# 224.370 um) stays fixed for later repairs of the RTL, because chip
+# integration has placed it. CORE_ROWS and CORE_SITES give it.
 set utilization 0.54
 set aspect      1.4
 set row_height  0.27
@@ -51,9 +55,15 @@ if {[env_var_exists_and_non_empty PLANNED_CELL_AREA]} {
 
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows      [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
-set height    [expr {$rows * $row_height}]
-set sites     [expr {round($aspect * $height / $site_width)}]
-set width     [expr {$sites * $site_width}]
+set sites     [expr {round($aspect * $rows * $row_height / $site_width)}]
+
+# A fixed outline (CORE_ROWS, CORE_SITES) overrides the sizing
+if {[env_var_exists_and_non_empty CORE_ROWS]} {
+    set rows  $::env(CORE_ROWS)
+    set sites $::env(CORE_SITES)
+}
+set height [expr {$rows * $row_height}]
+set width  [expr {$sites * $site_width}]
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
     [expr {$margin_x + $width}] [expr {$margin_y + $height}]]

@@ -112,8 +112,6 @@ module crsic (
         .in_ready        (in_ready),
         .in_data         (in_data),
         .in_tag          (in_tag),
-        .advance         (advance),
-        .phase           (phase),
         .slot            (slot),
         .window_idle     (window_idle),
         .window_light    (window_light),
@@ -162,7 +160,6 @@ module crsic (
     // -----------------------------------------------------------------------
     // Window
     // -----------------------------------------------------------------------
-    wire          queue_full;
     wire          token_done;
     wire          emit_pilot;
     wire          emit_port;
@@ -196,7 +193,6 @@ module crsic (
         .active            (active),
         .current_bits      (current_bits),
         .previous_bits     (previous_bits),
-        .queue_full        (queue_full),
         .token_done        (token_done),
         .window_idle       (window_idle),
         .window_light      (window_light),
@@ -359,7 +355,6 @@ module crsic (
         .result_7    (result_7),
         .status_sent (status_sent),
         .status_word (status_word),
-        .queue_full  (queue_full),
         .skid_busy   (skid_busy),
         .token_done  (token_done),
         .out_valid   (out_valid),
@@ -418,9 +413,22 @@ module crsic (
     // -----------------------------------------------------------------------
     // Checks
     // -----------------------------------------------------------------------
+    // Shift mode loads every gated register, so the relations checked
+    // here hold again only after a reset has acted.
+    reg  checks_armed;
+    wire checking = window_reset_n & checks_armed & ~scan_en;
+
+    always @(posedge clk) begin
+        if (scan_en) begin
+            checks_armed <= 1'b0;
+        end else if (!window_reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Filter reads and canceller tone reads assume an even solver latency.
     always @(posedge clk) begin
-        if (window_reset_n) begin
+        if (checking) begin
             assert (!(solver_valid & phase));
         end
     end

@@ -16,7 +16,6 @@ module crsic_egress (
 
     input  wire          status_sent,
     input  wire [68:0]   status_word,
-    output wire          queue_full,
 
     output reg           skid_busy,
     output wire          token_done,
@@ -30,19 +29,36 @@ module crsic_egress (
     // -----------------------------------------------------------------------
     // Status queue
     // -----------------------------------------------------------------------
-    wire [275:0] queue;
-    reg  [2:0]   queue_count;
-    reg  [1:0]   queue_write;
-    reg  [1:0]   queue_read;
-    wire         incoming  = advance & valid_7;
-    wire         status_in = incoming & info_7[0];
-    wire [68:0]  status    = queue[69*queue_read +: 69];
+    // A status is written when the window emits it and read when it reaches
+    // this stage, 49 advances later. The window emits in slots, every second
+    // advance, so at most 25 statuses are in flight and the queue is never
+    // full when the window emits one.
+    //
+    // A header waits for the pipeline to drain, so every status in flight
+    // carries the header fields that the ingress holds now, and at most one
+    // of them is a symbol status. The entries keep the other fields, and the
+    // symbol status keeps its pilot count and flags in a register of its own.
+    localparam QUEUE_DEPTH = 25;
+
+    wire [49*QUEUE_DEPTH-1:0] queue;
+    reg  [4:0]   queue_count;
+    reg  [4:0]   queue_write;
+    reg  [4:0]   queue_read;
+    reg  [10:0]  symbol_fields;
+    wire         clk_symbol;
+    wire         incoming     = advance & valid_7;
+    wire         status_in    = incoming & info_7[0];
+    wire         symbol_sent  = status_sent & ~status_word[0];
+    wire [48:0]  queue_head   = queue[49*queue_read +: 49];
+    wire         status_kind  = queue_head[0];
+    wire [68:0]  status       = {queue_head[48:17], status_word[36:28], queue_head[16:1],
+                                 status_kind ? 11'd0 : symbol_fields, status_kind};
 
     genvar q;
     generate
-        for (q = 0; q < 4; q = q + 1) begin : g_queue
+        for (q = 0; q < QUEUE_DEPTH; q = q + 1) begin : g_queue
             wire        clk_entry;
-            reg  [68:0] entry;
+            reg  [48:0] entry;
 
             crsic_clock_gate u_gate_entry (
                 .clk         (clk),
@@ -52,26 +68,41 @@ module crsic_egress (
             );
 
             always @(posedge clk_entry) begin
-                entry <= status_word;
+                entry <= {status_word[68:37], status_word[27:12], status_word[0]};
             end
 
-            assign queue[69*q +: 69] = entry;
+            assign queue[49*q +: 49] = entry;
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            queue_count <= 3'd0;
-            queue_write <= 2'd0;
-            queue_read  <= 2'd0;
-        end else begin
-            queue_count <= queue_count + {2'd0, status_sent} - {2'd0, status_in};
-            queue_write <= queue_write + {1'b0, status_sent};
-            queue_read  <= queue_read + {1'b0, status_in};
-        end
+    crsic_clock_gate u_gate_symbol (
+        .clk         (clk),
+        .enable      (symbol_sent),
+        .test_enable (scan_en),
+        .gated_clk   (clk_symbol)
+    );
+
+    always @(posedge clk_symbol) begin
+        symbol_fields <= status_word[11:1];
     end
 
-    assign queue_full = (queue_count == 3'd4);
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            queue_count <= 5'd0;
+            queue_write <= 5'd0;
+            queue_read  <= 5'd0;
+        end else begin
+            queue_count <= queue_count + {4'd0, status_sent} - {4'd0, status_in};
+
+            if (status_sent) begin
+                queue_write <= (queue_write == QUEUE_DEPTH - 1) ? 5'd0 : queue_write + 5'd1;
+            end
+
+            if (status_in) begin
+                queue_read <= (queue_read == QUEUE_DEPTH - 1) ? 5'd0 : queue_read + 5'd1;
+            end
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Beat
@@ -182,12 +213,45 @@ module crsic_egress (
     // -----------------------------------------------------------------------
     // Checks
     // -----------------------------------------------------------------------
+    // Shift mode loads every gated register, so the relations checked
+    // here hold again only after a reset has acted.
+    reg  checks_armed;
+    wire checking = reset_n & checks_armed & ~scan_en;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (scan_en) begin
+            checks_armed <= 1'b0;
+        end else if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    // fields shared by the statuses in flight
+    reg       symbol_queued;
+    reg [8:0] header_fields;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            symbol_queued <= 1'b0;
+        end else begin
+            symbol_queued <= (symbol_queued & ~(status_in & ~status_kind)) | symbol_sent;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (status_sent) begin
+            header_fields <= status_word[36:28];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checking) begin
+            assert (!(symbol_sent & symbol_queued & ~(status_in & ~status_kind)));
+            assert (!((queue_count != 5'd0) & (status_word[36:28] != header_fields)));
             assert (!(skid_push & (skid_count == 2'd2) & ~skid_pop));
             assert (skid_busy == (skid_count != 2'd0));
-            assert (!(status_sent & queue_full & ~status_in));
-            assert (!(status_in & (queue_count == 3'd0)));
+            assert (!(status_sent & (queue_count == QUEUE_DEPTH) & ~status_in));
+            assert (!(status_in & (queue_count == 5'd0)));
         end
     end
 

@@ -738,8 +738,21 @@ module crsic_filter (
     wire second_busy_0 = (pilot_4 & second_4 & ~info_4[1]) | (second_valid_5 & ~second_port_5) | (second_valid_6 & ~second_port_6);
     wire second_busy_1 = (pilot_4 & second_4 & info_4[1]) | (second_valid_5 & second_port_5) | (second_valid_6 & second_port_6);
 
+    // Shift mode loads every gated register, so the relations checked
+    // here hold again only after a reset has acted.
+    reg  checks_armed;
+    wire checking = reset_n & checks_armed & ~scan_en;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (scan_en) begin
+            checks_armed <= 1'b0;
+        end else if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checking) begin
             assert (!(keep_3 & ~info_3[1] & second_busy_0));
             assert (!(keep_3 & info_3[1] & second_busy_1));
             assert (!(valid_4 & second_valid_5));

@@ -14,8 +14,6 @@ module crsic_ingress (
     input  wire [127:0]  in_data,
     input  wire [7:0]    in_tag,
 
-    input  wire          advance,
-    input  wire          phase,
     input  wire          slot,
     input  wire          window_idle,
     input  wire          window_light,
@@ -156,8 +154,12 @@ module crsic_ingress (
     // -----------------------------------------------------------------------
     // Ready
     // -----------------------------------------------------------------------
-    // A beat is granted only when it will reach the window in a free slot,
-    // so that the source, not the skid, absorbs emission stalls.
+    // A beat is granted only when the window will be free for it when it
+    // lands, so that the source, not the skid, absorbs emission stalls.
+    // in_valid reaches the ready register through one gate, so that in_ready
+    // stays high until a transfer. A grant that waited for the registered
+    // transfer would drop every other cycle, and a source paced at three
+    // cycles would then lose a cycle on every beat.
     reg started;
 
     wire [1:0] committed   = skid_count + {1'b0, arrived};
@@ -167,10 +169,10 @@ module crsic_ingress (
     wire       next_double = (next_tone == 8'd2) | (next_tone == 8'd199);
     wire       next_plain  = (next_tag[1:0] == 2'd0) & ~next_tag[2] & ~next_double;
     wire       next_simple = (next_tag[1:0] == 2'd3) | (next_tag[1:0] == 2'd0 & ~open) | (next_plain & open);
-    wire       aligned     = ~(phase ^ advance);
     wire       grant_empty = (committed == 2'd0) & window_light;
     wire       grant_one   = (committed == 2'd1) & window_idle & next_simple;
-    wire       grant       = started & ~in_ready & aligned & (grant_empty | grant_one);
+    wire       transfer    = in_ready & in_valid;
+    wire       grant       = started & ~transfer & (grant_empty | grant_one);
 
     // a pilot beat for the next slot, including one landing in the skid now
     assign next_pilot = (~next_beat | arrived) & (next_tag[1:0] == 2'd0) & open;
@@ -327,8 +329,21 @@ module crsic_ingress (
     // -----------------------------------------------------------------------
     // Checks
     // -----------------------------------------------------------------------
+    // Shift mode loads every gated register, so the relations checked
+    // here hold again only after a reset has acted.
+    reg  checks_armed;
+    wire checking = reset_n & checks_armed & ~scan_en;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (scan_en) begin
+            checks_armed <= 1'b0;
+        end else if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checking) begin
             assert (!(arrived & (skid_count == 2'd2) & ~pop));
             assert (!(status_sent & drop));
         end

@@ -65,8 +65,21 @@ module crsic_memory_control (
         end
     end
 
+    // Shift mode loads every gated register, so the relations checked
+    // here hold again only after a reset has acted.
+    reg  checks_armed;
+    wire checking = reset_n & checks_armed & ~scan_en;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (scan_en) begin
+            checks_armed <= 1'b0;
+        end else if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checking) begin
             assert (buffer_full == |full);
         end
     end
@@ -110,7 +123,7 @@ module crsic_memory_control (
 
             // one access a cycle
             always @(posedge clk) begin
-                if (reset_n) begin
+                if (checking) begin
                     assert (!(prev & cancel));
                     assert (!(read & write));
                 end
@@ -151,7 +164,7 @@ module crsic_memory_control (
 
             // one access a cycle
             always @(posedge clk) begin
-                if (reset_n) begin
+                if (checking) begin
                     assert (!(est_read[i] & write));
                 end
             end
@@ -195,7 +208,7 @@ module crsic_memory_control (
 
             // one access a cycle
             always @(posedge clk) begin
-                if (reset_n) begin
+                if (checking) begin
                     assert (!(load & filter));
                     assert (!(read & write));
                 end

@@ -264,8 +264,21 @@ module crsic_pilot_gen (
         end
     end
 
+    // Shift mode loads every gated register, so the relations checked
+    // here hold again only after a reset has acted.
+    reg  checks_armed;
+    wire checking = reset_n & checks_armed & ~scan_en;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (scan_en) begin
+            checks_armed <= 1'b0;
+        end else if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checking) begin
             assert (!(step & busy));
             assert (jump_cell == ({3{busy}} & {cycle_count == 4'd11, cycle_count == 4'd10, cycle_count == 4'd9}));
         end

@@ -21,7 +21,6 @@ module crsic_window (
     input  wire [2:0]    active,
     input  wire [23:0]   current_bits,
     input  wire [23:0]   previous_bits,
-    input  wire          queue_full,
     input  wire          token_done,
 
     output wire          window_idle,
@@ -108,7 +107,7 @@ module crsic_window (
     wire emit_second = slot & second_pending;
     wire emit_close0 = slot & ~second_pending & close_pending_0;
     wire emit_close1 = slot & ~second_pending & ~close_pending_0 & close_pending_1;
-    wire emit_status = slot & ~second_pending & ~close_pending_0 & ~close_pending_1 & status_pending & ~queue_full;
+    wire emit_status = slot & ~second_pending & ~close_pending_0 & ~close_pending_1 & status_pending;
     wire emit_normal = take_pilot & (tone >= 8'd2);
     wire emit        = emit_second | emit_close0 | emit_close1 | emit_status | emit_normal;
 
@@ -395,8 +394,21 @@ module crsic_window (
     // -----------------------------------------------------------------------
     // Checks
     // -----------------------------------------------------------------------
+    // Shift mode loads every gated register, so the relations checked
+    // here hold again only after a reset has acted.
+    reg  checks_armed;
+    wire checking = reset_n & checks_armed & ~scan_en;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (scan_en) begin
+            checks_armed <= 1'b0;
+        end else if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checking) begin
             assert (!(emit_normal & ~window_idle));
             assert (emit_pilot == (emit & ~emit_status));
             assert (!(emit & chosen_valid));

@@ -84,8 +84,21 @@ module crsic_write_buffer (
     // no request lost, no read of a pending entry
     wire older_pending = (count == 2'd2) & ((read_pointer ? address_0 : address_1) == read_address);
 
+    // Shift mode loads every gated register, so the relations checked
+    // here hold again only after a reset has acted.
+    reg  checks_armed;
+    wire checking = reset_n & checks_armed & ~scan_en;
+
     always @(posedge clk) begin
-        if (reset_n) begin
+        if (scan_en) begin
+            checks_armed <= 1'b0;
+        end else if (!reset_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checking) begin
             assert (!(post & full));
             assert (!(read & ~empty & (write_address == read_address)));
             assert (!(read & older_pending));
