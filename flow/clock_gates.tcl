@@ -9,6 +9,10 @@
 # that skew. Each gate is cloned here once per group of at most
 # CLOCK_GATE_GROUP flops that lie close together, so that every gated
 # subtree is one level deep and the tree balances the gates like leaves.
+# A group also spans at most CLOCK_GATE_SPAN um. Split by count alone, a
+# group of egress flops left 8 of them over 72.8 x 66.4 um behind one leaf
+# buffer (run r14), and such pins missed the 60 ps clock slew limit by up
+# to 19.9 ps at TT (run r13).
 # Port registers (crsic_port_registers, port_clock.tcl) get clones of
 # their own, marked with the property crsic_port_clock, which the port
 # branch then balances.
@@ -28,9 +32,11 @@ proc crsic_iterm_xy {iterm} {
 }
 
 # Splits a list of pins at the median of the longer side of their box
-# until every group holds at most $limit pins.
-proc crsic_split_by_location {iterms limit} {
-  if {[llength $iterms] <= $limit} { return [list $iterms] }
+# until every group holds at most $limit pins and, where $span (um) is
+# given, spans at most $span on either side.
+proc crsic_split_by_location {iterms limit {span 0}} {
+  set count [llength $iterms]
+  if {$count <= 1} { return [list $iterms] }
   set xs {}
   set ys {}
   foreach iterm $iterms {
@@ -40,16 +46,20 @@ proc crsic_split_by_location {iterms limit} {
   }
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set reach  [expr {$span * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {$count <= $limit && ($span == 0 || max($width, $height) <= $reach)} {
+    return [list $iterms]
+  }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach iterm $iterms {
     lappend keyed [list [lindex [crsic_iterm_xy $iterm] $axis] $iterm]
   }
   set sorted [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
-  set half [expr {[llength $sorted] / 2}]
+  set half [expr {$count / 2}]
   return [concat \
-    [crsic_split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [crsic_split_by_location [lrange $sorted $half end] $limit]]
+    [crsic_split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [crsic_split_by_location [lrange $sorted $half end] $limit $span]]
 }
 
 proc crsic_centroid {iterms} {
@@ -86,7 +96,7 @@ proc crsic_clock_node {master name inputs output net_name iterms} {
   return $node
 }
 
-proc crsic_clone_clock_gates {limit port_registers report_file} {
+proc crsic_clone_clock_gates {limit span port_registers report_file} {
   set block [ord::get_db_block]
   set gates {}
   foreach inst [$block getInsts] {
@@ -114,7 +124,7 @@ proc crsic_clone_clock_gates {limit port_registers report_file} {
 
     set sets {}
     dict for {kind iterms} $groups {
-      foreach part [crsic_split_by_location $iterms $limit] {
+      foreach part [crsic_split_by_location $iterms $limit $span] {
         lappend sets [list $kind $part]
       }
     }
@@ -146,7 +156,7 @@ proc crsic_clone_clock_gates {limit port_registers report_file} {
     }
     puts $report [format "%-56s %6d %6d %6d" [$gate getName] [llength $loads] [llength $sets] $ports]
   }
-  puts $report "gates: [llength $gates], clones: $clones, group limit: $limit flops"
+  puts $report "gates: [llength $gates], clones: $clones, group limit: $limit flops within $span um"
   close $report
   puts "clock_gates.tcl: [llength $gates] gates, $clones clones"
 }

@@ -36,7 +36,7 @@ set port_registers [crsic_port_registers]
 puts "clock_tree.tcl: [dict size $port_registers] port registers"
 crsic_place_reset_register
 
-crsic_clone_clock_gates $::env(CLOCK_GATE_GROUP) $port_registers $::env(REPORTS_DIR)/4_clock_gates.rpt
+crsic_clone_clock_gates $::env(CLOCK_GATE_GROUP) $::env(CLOCK_GATE_SPAN) $port_registers $::env(REPORTS_DIR)/4_clock_gates.rpt
 crsic_port_buffers clk $port_registers $::env(CLOCK_GATE_GROUP) $::env(PORT_CLOCK_BUFFER)
 puts "clock_tree.tcl: [llength [crsic_port_nodes]] port clock nodes"
 

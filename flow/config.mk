@@ -109,10 +109,11 @@ export PRE_CTS_TCL      = $(HOOK_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(HOOK_DIR)/clock_repair.tcl
 
-# Clock gates are copied so that each drives at most this many flops that
-# lie close together (clock_gates.tcl); port registers get copies and
+# Clock gates are copied so that each drives at most this many flops
+# within this span (um) (clock_gates.tcl); port registers get copies and
 # buffers of their own (port_clock.tcl).
 export CLOCK_GATE_GROUP  = 24
+export CLOCK_GATE_SPAN   = 30
 export PORT_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 
 # Candidates, in order of delay at SS, for the one delay cell in front of
