@@ -134,7 +134,10 @@ export HOLD_SLACK_MARGIN  = 15
 
 # Slew and capacitance repair aims this many percent under the limits:
 # after routing, four pins reached 358.5 ps against 320 at SS (run r5).
-export SLEW_MARGIN      = 20
+# At 20% the worst pin read 259.9 ps at global routing (run r14) and 337.4
+# ps on the routed block of the same global route (run r13), 30% more, so
+# slew repair aims 30% under.
+export SLEW_MARGIN      = 30
 export CAP_MARGIN       = 20
 
 # Setup repair after the tree: in run r3 without it, 436 endpoints missed by
