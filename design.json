@@ -56,7 +56,9 @@
       "+case=malformed",
       "+case=edge",
       "+case=gaps",
-      "+case=history"
+      "+case=history",
+      "+case=statuses",
+      "+case=shift"
     ]
   },
   "spec": "doc/spec.rst",

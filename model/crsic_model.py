@@ -603,6 +603,7 @@ IN_CTL_BEAT = 0
 IN_CTL_RESET = 1
 IN_CTL_END = 2
 IN_CTL_HOLD_RESET = 3
+IN_CTL_SHIFT = 4
 
 
 def read_in_hex(path):
@@ -624,7 +625,7 @@ def run_records(records, record=False):
     for ctl, _gap, tag, data in records:
         if ctl == IN_CTL_BEAT:
             block.beat(tag, data)
-        elif ctl in (IN_CTL_RESET, IN_CTL_HOLD_RESET):
+        elif ctl in (IN_CTL_RESET, IN_CTL_HOLD_RESET, IN_CTL_SHIFT):
             block.reset()
         elif ctl == IN_CTL_END:
             break

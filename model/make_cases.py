@@ -151,6 +151,33 @@ def worst_case_tones(header, previous, ids, cells):
 # Case records
 # ---------------------------------------------------------------------------
 
+RESETS = (model.IN_CTL_RESET, model.IN_CTL_HOLD_RESET, model.IN_CTL_SHIFT)
+
+
+def expected_records(records):
+    # The model lists a status without a reference, so the beat being played
+    # when it appears is taken: the configuration beat or the closing beat.
+    block = model.Crsic()
+    expected = []
+    for ctl, _gap, tag, data in records:
+        index = block.beats
+        if ctl == model.IN_CTL_BEAT:
+            block.beat(tag, data)
+        elif ctl in RESETS:
+            block.reset()
+        elif ctl == model.IN_CTL_END:
+            break
+        for item in block.out[len(expected):]:
+            if item[0] == "reset":
+                expected.append((1, 0, 0, 0))
+            elif item[1] & 3 == 1:
+                expected.append((0, index, item[1], item[2]))
+            else:
+                expected.append((0, item[3], item[1], item[2]))
+    expected.append((2, 0, 0, 0))
+    return expected
+
+
 class Case:
     def __init__(self, name, seed, gap=0, max_gap=None, description=""):
         self.name = name
@@ -199,6 +226,10 @@ class Case:
     def hold_reset(self, cycles):
         self.records.append((model.IN_CTL_HOLD_RESET, cycles, 0, 0))
 
+    def shift(self, cycles, reset, separation=0, idle=0):
+        assert 1 <= cycles <= 255 and 1 <= reset <= 255 and 0 <= separation <= 2 and 0 <= idle <= 65535
+        self.records.append((model.IN_CTL_SHIFT, cycles, 0, reset | (separation << 8) | (idle << 16)))
+
     def note(self, text):
         self.notes.append(text)
 
@@ -206,7 +237,7 @@ class Case:
 
     def write(self, root=CASES):
         records = self.records + [(model.IN_CTL_END, 0, 0, 0)]
-        _block, expected = model.run_records(records)
+        expected = expected_records(records)
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "in.hex"), "w") as handle:
@@ -237,7 +268,7 @@ class Case:
     def summary(self, records, expected):
         beats = [r for r in records if r[0] == model.IN_CTL_BEAT]
         kinds = [r[2] & 3 for r in beats]
-        resets = sum(1 for r in records if r[0] in (model.IN_CTL_RESET, model.IN_CTL_HOLD_RESET))
+        resets = sum(1 for r in records if r[0] in RESETS)
         outputs = [e for e in expected if e[0] == 0]
         pilots = sum(1 for e in outputs if e[2] & 3 == 0)
         statuses = len(outputs) - pilots
@@ -246,6 +277,8 @@ class Case:
         # two cycles a beat at best, plus the drain ahead of each header
         cycles = sum(max(2, r[1] + 1) for r in beats) + 80 * kinds.count(model.TAG_HEADER)
         cycles += sum(r[1] + 8 for r in records if r[0] in (model.IN_CTL_RESET, model.IN_CTL_HOLD_RESET))
+        cycles += sum(r[1] + (r[3] & 0xFF) + ((r[3] >> 8) & 0xFF) + (r[3] >> 16) + 8
+                      for r in records if r[0] == model.IN_CTL_SHIFT)
         return ("%-10s in %5d beats (%d headers, %d config, %d pilot, %d reserved), %d resets; "
                 "out %4d pilots (%d prev), %3d status (%d error); about %d cycles"
                 % (self.name, len(beats), kinds.count(model.TAG_HEADER), kinds.count(model.TAG_CONFIG),
@@ -262,6 +295,10 @@ NEAR = 163
 FAR = 445
 OTHER = 97
 FOURTH = 19
+
+
+def plural(count, noun):
+    return "%d %s%s" % (count, noun, "" if count == 1 else "s")
 
 
 def config_beat(ids, n_int, est_shift, res_shift, floor):
@@ -477,7 +514,98 @@ predecessor may supply the previous tones.
     return case
 
 
-BUILDERS = [workload, pace3, pace4, irregular, resets, malformed, edge, gaps, history]
+def statuses():
+    case = Case("statuses", 111, gap=0, description="""
+Status packets in quick succession, at gap 0 with out_ready high. Each
+symbol carries one group of configuration beats: five back to back after
+pilot beat 19, ten back to back in mid-burst, six with one pilot beat
+between each, six with two pilot beats between each, five just ahead of
+tone 2 of port 0, and five just ahead of a header that closes a cut burst
+with an error. Every group ends with the configuration already in use, so
+the symbols up to the error close keep the previous tones and the stored
+state.
+""")
+    air = three_cells(1111, (-4.0, -7.5))
+    ids = (SERVING, NEAR, FAR)
+    base = config_beat(ids, 2, 2, 3, 4)
+    others = [config_beat(ids, 2, 1, 2, 9), config_beat((SERVING, FAR, NEAR), 1, 3, 1, 0),
+              config_beat((SERVING, OTHER, FAR), 2, 0, 4, 700), config_beat(ids, 0, 2, 3, 4)]
+
+    def group(count):
+        return [others[k % len(others)] for k in range(count - 1)] + [base]
+
+    def spaced(start, count, step):
+        beats = group(count)
+        return {start + step * k: [beat] for k, beat in enumerate(beats)}
+
+    case.config(ids, 2, 2, 3, 4)
+    case.symbol(air, 0, 0, inserts={20: group(5)})
+    case.symbol(air, 0, 4, inserts={200: group(10)})
+    case.symbol(air, 1, 0, inserts=spaced(101, 6, 1))
+    case.symbol(air, 1, 4, inserts=spaced(150, 6, 2))
+    case.symbol(air, 2, 0, inserts={4: group(5)})
+    case.symbol(air, 2, 4, count=250, last_at=None)
+    for tag, data in group(5):
+        case.beat(tag, data)
+    case.symbol(air, 3, 0)
+    case.note("cells %d (serving), %d at -4 dB, %d at -7.5 dB; configuration est_shift 2, res_shift 3, floor 4"
+              % (SERVING, NEAR, FAR))
+    case.note("(0,0): 5 configuration beats ahead of pilot beat 20; (0,4): 10 ahead of pilot beat 200")
+    case.note("(1,0): 6 configuration beats with one pilot beat between each, from pilot beat 101")
+    case.note("(1,4): 6 configuration beats with two pilot beats between each, from pilot beat 150")
+    case.note("(2,0): 5 configuration beats ahead of pilot beat 4; (2,4): cut after 250 pilot beats, "
+              "5 configuration beats, then the header of (3,0) closes it with an error")
+    return case
+
+
+def shift():
+    case = Case("shift", 112, gap=0, description="""
+Shift mode entered at various points of the traffic. Each shift holds
+scan_en high with in_valid and scan_in low and is followed by a reset, a
+new configuration and a complete burst that must come out exactly. The
+next burst is then cut by the next shift. The shifts fall about 150 cycles
+after a header, after tone 2, mid-burst behind a configuration beat, after
+tone 199 of port 0, behind a complete burst, while a header waits for the
+drain, while the pipeline drains and once with the block idle.
+""")
+    air = three_cells(1112, (-5.0, -8.0))
+    ids = (SERVING, NEAR, FAR)
+    setting = (2, 3, 4)
+    events = [
+        # pilot beats, idle cycles, shift cycles, reset cycles, separation
+        (75, 0, 20, 1, 0),
+        (5, 0, 8, 2, 1),
+        (6, 3, 1, 1, 2),
+        (200, 0, 33, 3, 0),
+        (399, 1, 5, 1, 1),
+        (400, 2, 12, 1, 2),
+        (130, 0, 16, 4, 0),
+        (300, 37, 64, 1, 1),
+        (400, 300, 100, 2, 2),
+    ]
+    slots = iter((ns, l) for ns in range(20) for l in (0, 4))
+    case.config(ids, 2, *setting)
+    for number, (count, idle, cycles, reset, separation) in enumerate(events):
+        ns, l = next(slots)
+        header = case.header(ns, l)
+        inserts = {190: [config_beat(ids, 1, 1, 1, 7)]} if number == 3 else None
+        case.pilots(air, header, count=count, last_at=399 if count == 400 else None, inserts=inserts)
+        if number == 6:
+            case.header(*next(slots))
+        case.shift(cycles, reset, separation, idle)
+        case.config(ids, 2, *setting)
+        case.symbol(air, *next(slots))
+    case.note("cells %d (serving), %d at -5 dB, %d at -8 dB; configuration est_shift 2, res_shift 3, floor 4"
+              % (SERVING, NEAR, FAR))
+    for count, idle, cycles, reset, separation in events:
+        case.note("after %d pilot beats and %s: scan_en high for %s, rst_n low for %s, %s after scan_en falls"
+                  % (count, plural(idle, "idle cycle"), plural(cycles, "cycle"), plural(reset, "cycle"),
+                     plural(separation, "cycle")))
+    case.note("the burst cut by the seventh shift is closed by a header, which waits for the drain")
+    return case
+
+
+BUILDERS = [workload, pace3, pace4, irregular, resets, malformed, edge, gaps, history, statuses, shift]
 
 
 def main(argv):

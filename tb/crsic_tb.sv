@@ -22,10 +22,20 @@ module crsic_tb;
     localparam int  PRINT_LIMIT    = 30;
     localparam int  DETAIL_LIMIT   = 5;
     localparam int  ABORT_LIMIT    = 20;
+    localparam int  PACE_OFFER     = 3;
+    localparam int  HOLD_EDGES     = 6;
+    localparam int  DRAIN_SLACK    = 16;
+    localparam int  SHIFT_TO_RESET = 2;
 
     localparam int  READY_ALWAYS   = 0;
     localparam int  READY_RANDOM   = 1;
     localparam int  READY_DROP     = 2;
+
+    localparam int  BEAT_PLAIN     = 0;
+    localparam int  BEAT_CONFIG    = 1;
+    localparam int  BEAT_DOUBLE    = 2;
+    localparam int  BEAT_HEADER    = 3;
+    localparam int  BEAT_OTHER     = 4;
 
     // -----------------------------------------------------------------------
     // Ports of the design
@@ -77,6 +87,7 @@ module crsic_tb;
     logic [295:0] exp_mem [0:MAX_RECORDS-1];
     int           exp_symbol_pilots [0:MAX_RECORDS-1];
     int           in_edge [0:MAX_RECORDS-1];
+    int           beat_class [0:MAX_RECORDS-1];
 
     int           in_records   = 0;
     int           in_beats     = 0;
@@ -108,6 +119,18 @@ module crsic_tb;
     int           last_progress    = 0;
     int           last_egress      = 0;
 
+    bit           shifted          = 1'b0;
+    bit           shift_reset      = 1'b0;
+    int           shifts_seen      = 0;
+    int           ignored_beats    = 0;
+    bit           offer_open       = 1'b0;
+    int           offer_edge       = 0;
+    int           last_in_edge     = 0;
+    bit           reset_since_in   = 1'b0;
+    int           paced_beats      = 0;
+    int           worst_wait       = 0;
+    int           slow_beats       = 0;
+
     int           in_count         = 0;
     int           out_count        = 0;
     int           exp_ptr          = 0;
@@ -127,6 +150,9 @@ module crsic_tb;
     int           latency_count    = 0;
     longint       latency_sum      = 0;
     int           late_pilots      = 0;
+    int           status_worst     = 0;
+    int           status_timed     = 0;
+    int           late_statuses    = 0;
     int           symbol_pilots    = 0;
     int           symbols_closed   = 0;
     int           config_statuses  = 0;
@@ -324,8 +350,12 @@ module crsic_tb;
         if (finished)
             return;
         finished = 1'b1;
-        if (reason != "")
-            fail(reason);
+
+        // printed even past the print limit
+        if (reason != "") begin
+            errors++;
+            $display("[edge %0d] FAIL %s", cycle, reason);
+        end
 
         // throughput at full rate
         interval = 0.0;
@@ -346,11 +376,17 @@ module crsic_tb;
                  in_count, in_beats, out_count, pilot_beats, status_beats, exp_ptr, exp_records);
         $display("summary: %0d resets, %0d expected beats cut by them, %0d symbols closed, %0d configuration statuses",
                  resets_seen, cut_beats, symbols_closed, config_statuses);
+        if (shifts_seen > 0)
+            $display("summary: %0d shifts, %0d egress transfers ignored in them", shifts_seen, ignored_beats);
+        $display("summary: %0d ingress beats paced after 2 idle cycles or more, worst wait %0d cycles, %0d above their limit",
+                 paced_beats, worst_wait, slow_beats);
         $display("summary: %0d edges with out_valid high and out_ready low", stall_edges);
         $display("summary: %0d mismatching beats, worst latency %0d cycles over %0d pilots (mean %0.2f), %0d above %0d",
                  mismatches, worst_latency, latency_count,
                  (latency_count > 0) ? real'(latency_sum) / real'(latency_count) : 0.0,
                  late_pilots, LATENCY_LIMIT);
+        $display("summary: worst status latency %0d cycles over %0d statuses, %0d above %0d",
+                 status_worst, status_timed, late_statuses, LATENCY_LIMIT);
         if (case_name == "workload" && ready_mode == READY_ALWAYS && pilot_beats > 1) begin
             $display("FIGURE latency_cycles %0d", worst_latency);
             $display("FIGURE pilot_interval_cycles %0.2f", interval);
@@ -383,6 +419,12 @@ module crsic_tb;
         int    file;
         int    pilots;
         int    gaps;
+        int    budget;
+        bit    in_symbol;
+        bit    closing;
+        int    burst;
+        int    previous;
+        logic [151:0] entry;
         logic [295:0] record;
 
         if (!$value$plusargs("case=%s", case_name)) begin
@@ -410,6 +452,7 @@ module crsic_tb;
             exp_mem[i] = '1;
             exp_symbol_pilots[i] = -1;
             in_edge[i] = 0;
+            beat_class[i] = BEAT_OTHER;
         end
 
         // $readmemh stops the simulation on a missing file, so test first
@@ -428,23 +471,71 @@ module crsic_tb;
         $readmemh(in_path, in_mem);
         $readmemh(exp_path, exp_mem);
 
-        // ingress records
-        gaps = 0;
+        // ingress records, with the class of every beat and the time it needs
+        gaps      = 0;
+        budget    = RESET_CYCLES + LATENCY_LIMIT + TAIL_CYCLES;
+        in_symbol = 1'b0;
+        burst     = 0;
+        previous  = BEAT_OTHER;
         in_records = 0;
         while (in_records < MAX_RECORDS && in_mem[in_records][151:144] != 8'd2) begin
-            case (in_mem[in_records][151:144])
-                8'd0: in_beats++;
+            entry = in_mem[in_records];
+            case (entry[151:144])
+                8'd0: begin
+                    budget += (entry[143:136] > 8'd1) ? int'(entry[143:136]) + 1 : 2;
+                    if (previous != BEAT_PLAIN && previous != BEAT_OTHER)
+                        budget += HOLD_EDGES - 2;
+                    case (entry[129:128])
+                        2'd0: begin
+                            if (!in_symbol) begin
+                                if (!entry[130])
+                                    beat_class[in_beats] = BEAT_PLAIN;
+                            end else begin
+                                closing = entry[130] || burst == SYMBOL_PILOTS - 1;
+                                if (closing && !(entry[130] && burst == SYMBOL_PILOTS - 1))
+                                    beat_class[in_beats] = BEAT_OTHER;
+                                else if (burst / 2 == 2 || burst / 2 == 199)
+                                    beat_class[in_beats] = BEAT_DOUBLE;
+                                else
+                                    beat_class[in_beats] = BEAT_PLAIN;
+                                burst++;
+                                in_symbol = !closing;
+                            end
+                        end
+                        2'd1: begin
+                            beat_class[in_beats] = BEAT_HEADER;
+                            budget += LATENCY_LIMIT + DRAIN_SLACK;
+                            in_symbol = 1'b1;
+                            burst     = 0;
+                        end
+                        2'd2: beat_class[in_beats] = BEAT_CONFIG;
+                        default: ;
+                    endcase
+                    previous = beat_class[in_beats];
+                    in_beats++;
+                end
                 8'd1, 8'd3: begin
                     in_resets++;
-                    if (in_mem[in_records][143:136] == 8'd0 && in_mem[in_records][151:144] == 8'd1)
+                    if (entry[143:136] == 8'd0 && entry[151:144] == 8'd1)
                         fail($sformatf("in.hex record %0d: reset of 0 cycles", in_records));
+                    budget += int'(entry[143:136]) + 6;
+                    in_symbol = 1'b0;
+                end
+                8'd4: begin
+                    in_resets++;
+                    if (entry[143:136] == 8'd0 || entry[7:0] == 8'd0 || int'(entry[15:8]) > SHIFT_TO_RESET
+                            || entry[135:128] != 8'd0 || entry[127:32] != '0)
+                        fail($sformatf("in.hex record %0d: shift record %h", in_records, entry));
+                    gaps   += int'(entry[7:0]) + int'(entry[15:8]) + int'(entry[31:16]);
+                    budget += int'(entry[143:136]) + int'(entry[7:0]) + int'(entry[15:8]) + int'(entry[31:16]) + 9;
+                    in_symbol = 1'b0;
                 end
                 default: begin
-                    fail($sformatf("in.hex record %0d: ctl %h", in_records, in_mem[in_records][151:144]));
+                    fail($sformatf("in.hex record %0d: ctl %h", in_records, entry[151:144]));
                     return;
                 end
             endcase
-            gaps += int'(in_mem[in_records][143:136]);
+            gaps += int'(entry[143:136]);
             in_records++;
         end
         if (in_records == MAX_RECORDS) begin
@@ -460,12 +551,12 @@ module crsic_tb;
             case (record[295:288])
                 8'd0: begin
                     exp_beats++;
+                    if (int'(record[287:272]) >= in_beats)
+                        fail($sformatf("exp.hex record %0d: ref %0d beyond the %0d ingress beats",
+                                       exp_records, record[287:272], in_beats));
                     if (record[257:256] == 2'd0) begin
                         pilots++;
                         exp_pilots++;
-                        if (int'(record[287:272]) >= in_beats)
-                            fail($sformatf("exp.hex record %0d: pilot ref %0d beyond the %0d ingress beats",
-                                           exp_records, record[287:272], in_beats));
                     end else if (record[257:256] == 2'd1 && record[1:0] == 2'd0) begin
                         exp_symbol_pilots[exp_records] = pilots;
                         if (record[2] == 1'b0 && (pilots != SYMBOL_PILOTS || int'(record[31:16]) != SYMBOL_PILOTS))
@@ -497,7 +588,11 @@ module crsic_tb;
         // source always valid: every record a beat with gap 0
         full_rate = (gaps == 0 && in_resets == 0);
 
-        cycle_budget = 4000 + RESET_CYCLES + gaps + 16 * (in_records + exp_records);
+        // a slack of one eighth with out_ready high, so that a lost cycle per beat shows
+        if (ready_mode == READY_ALWAYS)
+            cycle_budget = budget + budget / 8;
+        else
+            cycle_budget = 4000 + RESET_CYCLES + gaps + 16 * (in_records + exp_records);
         $display("case %s: %0d ingress records (%0d beats, %0d resets), %0d expected beats, budget %0d edges",
                  case_name, in_records, in_beats, in_resets, exp_beats, cycle_budget);
         loaded = 1'b1;
@@ -575,6 +670,22 @@ module crsic_tb;
                         @(negedge clk);
                         rst_n = 1'b1;
                         ready_forced_low = 1'b0;
+                        after_reset = 1'b1;
+                    end
+                    8'd4: begin
+                        idle_inputs();
+                        repeat (int'(record[31:16])) @(negedge clk);
+                        scan_en = 1'b1;
+                        repeat (gap) @(negedge clk);
+                        scan_en = 1'b0;
+                        repeat (int'(record[15:8])) @(negedge clk);
+                        rst_n = 1'b0;
+                        repeat (int'(record[7:0])) @(negedge clk);
+                        rst_n = 1'b1;
+
+                        // The beat after a shift waits for edge L+4, because the
+                        // handshake is not judged until the reset has acted.
+                        repeat (3) @(negedge clk);
                         after_reset = 1'b1;
                     end
                     default: ;
@@ -706,26 +817,67 @@ module crsic_tb;
 
         // latency from the reference ingress beat
         reference = int'(record[287:272]);
-        if (expected_tag[1:0] == 2'd0 && reference != 32'hffff) begin
-            if (reference >= in_count) begin
-                fail($sformatf("egress beat %0d left before its reference ingress beat %0d", out_count - 1, reference));
-            end else begin
-                latency = cycle - in_edge[reference];
+        if (reference >= in_count) begin
+            fail($sformatf("egress beat %0d left before its reference ingress beat %0d", out_count - 1, reference));
+        end else begin
+            latency = cycle - in_edge[reference];
+            if (expected_tag[1:0] == 2'd0) begin
                 latency_count++;
                 latency_sum += longint'(latency);
                 if (latency > worst_latency)
                     worst_latency = latency;
-                if (latency > LATENCY_LIMIT && ready_mode == READY_ALWAYS) begin
+            end else begin
+                status_timed++;
+                if (latency > status_worst)
+                    status_worst = latency;
+            end
+            if (latency > LATENCY_LIMIT && ready_mode == READY_ALWAYS) begin
+                if (expected_tag[1:0] == 2'd0)
                     late_pilots++;
-                    fail($sformatf("egress beat %0d (%s): latency %0d cycles above %0d", out_count - 1,
-                                   tag_text(expected_tag), latency, LATENCY_LIMIT));
-                end
+                else
+                    late_statuses++;
+                fail($sformatf("egress beat %0d (%s): latency %0d cycles from ingress beat %0d, above %0d",
+                               out_count - 1, tag_text(expected_tag), latency, reference, LATENCY_LIMIT));
             end
         end
 
         exp_ptr++;
         if (mismatches >= ABORT_LIMIT)
             finish_run("too many mismatches");
+    endtask
+
+    // wait of an ingress beat offered after 2 idle cycles or more
+    task automatic check_pace();
+        int wait_cycles;
+        int offset;
+        int limit;
+        string behind;
+
+        offset = offer_edge - last_in_edge;
+        if (ready_mode != READY_ALWAYS || in_count == 0 || in_count >= MAX_RECORDS || reset_since_in
+                || offset < PACE_OFFER)
+            return;
+
+        // a held beat is taken by edge HOLD_EDGES after the previous transfer
+        limit = (offset < HOLD_EDGES) ? HOLD_EDGES - offset : 0;
+        case (beat_class[in_count - 1])
+            BEAT_PLAIN: begin
+                limit  = 0;
+                behind = "a plain pilot beat";
+            end
+            BEAT_CONFIG: behind = "a configuration beat";
+            BEAT_DOUBLE: behind = "a pilot beat of tone 2 or 199";
+            default:     return;
+        endcase
+        wait_cycles = cycle - offer_edge;
+        paced_beats++;
+        if (wait_cycles > worst_wait)
+            worst_wait = wait_cycles;
+        if (wait_cycles > limit) begin
+            slow_beats++;
+            fail($sformatf("ingress beat %0d, offered %0d edges after the transfer of beat %0d (%s), waited %0d cycles for in_ready, limit %0d",
+                           in_count, offset, in_count - 1, behind, wait_cycles, limit));
+        end
     endtask
 
     // reset in mid-run: the rest of the segment may be cut
@@ -756,6 +908,7 @@ module crsic_tb;
         logic         sampled_in_ready;
         logic         sampled_out_valid;
         logic         sampled_out_ready;
+        logic         sampled_scan_en;
         logic [15:0]  sampled_tag;
         logic [255:0] sampled_data;
         bit           judged;
@@ -768,10 +921,20 @@ module crsic_tb;
             sampled_in_ready  = in_ready;
             sampled_out_valid = out_valid;
             sampled_out_ready = out_ready;
+            sampled_scan_en   = scan_en;
             sampled_tag       = out_tag;
             sampled_data      = out_data;
-            judged            = armed && cycle > first_low_edge;
             since_low         = cycle - last_low_edge;
+
+            // From the first edge in shift mode to edge L+3 of the reset that
+            // follows, the outputs carry no function and are not judged.
+            if (sampled_scan_en === 1'b1 && !shifted) begin
+                shifted     = 1'b1;
+                shift_reset = 1'b0;
+                shifts_seen++;
+                $display("[edge %0d] shift %0d: outputs ignored until the reset has acted", cycle, shifts_seen);
+            end
+            judged = armed && cycle > first_low_edge && !shifted;
 
             if (judged) begin
 
@@ -806,13 +969,23 @@ module crsic_tb;
                 end
 
                 // transfers
+                if (sampled_in_valid && !offer_open) begin
+                    offer_open = 1'b1;
+                    offer_edge = cycle;
+                end
                 if (sampled_in_valid && sampled_in_ready === 1'b1) begin
+                    check_pace();
                     if (in_count < MAX_RECORDS)
                         in_edge[in_count] = cycle;
                     in_count++;
+                    offer_open     = 1'b0;
+                    last_in_edge   = cycle;
+                    reset_since_in = 1'b0;
                 end
                 if (sampled_out_valid === 1'b1 && sampled_out_ready)
                     check_egress(sampled_tag, sampled_data);
+            end else if (shifted && sampled_out_valid === 1'b1 && sampled_out_ready) begin
+                ignored_beats++;
             end
 
             // reset edges
@@ -827,13 +1000,20 @@ module crsic_tb;
                 ready_awaited  = 1'b1;
                 ready_deadline = cycle + 4 + READY_SLACK;
                 last_progress  = cycle;
+                reset_since_in = 1'b1;
+                if (shifted)
+                    shift_reset = 1'b1;
             end
             rst_prev     = sampled_rst_n;
-            hold_pending = sampled_rst_n && sampled_out_valid === 1'b1 && !sampled_out_ready;
+            hold_pending = !shifted && sampled_rst_n && sampled_out_valid === 1'b1 && !sampled_out_ready;
             if (judged && sampled_out_valid === 1'b1 && !sampled_out_ready)
                 stall_edges++;
             hold_tag     = sampled_tag;
             hold_data    = sampled_data;
+
+            // edge L+3 ends the shift window
+            if (shifted && shift_reset && sampled_rst_n && cycle - last_low_edge >= 3)
+                shifted = 1'b0;
 
             // watchdog
             if (!finished && started && cycle - last_progress > STALL_LIMIT)
