@@ -1,0 +1,146 @@
+.. ===========================================================================
+.. r15.rst
+.. Repaired RTL with span-limited gate copies and a 30% slew margin
+.. ===========================================================================
+
+==================================================================
+Run r15: repaired RTL, clock-gate copies by span, slew margin 30%
+==================================================================
+
+1 Setup
+=======
+
+Run r15 is `make signoff` started at 22:46 with an empty build folder on
+a newly laid machine (15 cores, 48 GiB, AMD EPYC, `make swap` before
+it). It began on commit df6bb55. Two flow commits landed while
+synthesis ran, before the stages that read them: cf87176 (clock-gate
+copies split by span) before the tree, and fd8bb1d (slew margin 30%)
+before placement. Every stage of the run therefore ran on the inputs of
+commit fd8bb1d, which the stage stamps record. Continuous integration
+(`.ci/run` with an empty HOME, in a clone of commit 1a014a2) ran beside
+placement and passed in 1,318 s.
+
+The run has three changes against run r13.
+
+* RTL (commit df6bb55). The ingress grant keeps in_ready high until a
+  transfer, with in_valid through one gate to the in_ready register, so
+  that a source paced at one pilot every three cycles runs at its own
+  rate. The egress status queue has 25 entries, the most that the
+  pipeline can carry, so the window never holds a status back. The
+  RTL's assertions are off from scan_en high until a reset has acted.
+  The outline of the frozen RTL is kept (CORE_ROWS, CORE_SITES).
+* Clock tree (commit cf87176). A clock gate's copy takes at most 24
+  flops within 30 um on either side, against 24 flops at any distance.
+* Repair margins (commit fd8bb1d). Slew repair aims 30% under the limit,
+  against 20%.
+
+2 Function
+==========
+
+The bench runs of the repaired RTL are compared below with those of RTL
+a2d62f8, both on the bench of commit 1a014a2.
+
+.. table:: Bench, RTL a2d62f8 against the repaired RTL
+
+   ============== ============================== ==============================
+   Run            RTL a2d62f8                    repaired RTL
+   ============== ============================== ==============================
+   pace3          FAIL: beat 3 waited 1 cycle    PASS, 3,987 edges, worst
+                  at edge 71, budget of 4,645    wait 3 cycles, bursts of
+                  edges overrun                  1,200 to 1,210 cycles
+   statuses       FAIL: status 88 cycles after   PASS, pilots at most 56
+                  its beat, pilots 86 to 90      cycles, statuses 58
+   shift          FAIL: assertion at             PASS, 9 shift events
+                  crsic_filter.v line 743
+   workload       PASS, latency 55, 2.12         PASS, latency 55, 2.12
+                  cycles a pilot beat            cycles a pilot beat
+   other 8 runs   PASS                           PASS
+   ============== ============================== ==============================
+
+3 Synthesis to global routing
+=============================
+
+Synthesis counts 28,220.4 um2 of cells, 285.8 um2 more than the frozen
+RTL (27,934.6 um2), mostly the 25 status entries of 49 bits. In the
+outline of the frozen RTL this gives a starting utilization of 54.3%
+(53.9% before), inside the floorplan check's tolerance of one point. The
+die stays 314.118 x 224.370 um.
+
+.. code-block:: text
+
+   Floorplan: synthesized cell area 28220.4 um2, sized with 28220.4 um2
+   Floorplan: core 310.338 x 221.670 um (821 rows, 5747 sites), 68792.6 um2, utilization 54.3%
+   clock_gates.tcl: 291 gates, 1801 clones
+   port registers 431: -22.8 to +11.4 ps around the registers' mean 474.4 ps, their own mean +1.1 ps
+
+The span limit gives 1,801 copies of 291 gates (run r10: 1,597 of 269).
+Before its setup repair the tree stage read -962.3 ps at SS, on clock-gate
+enables behind chains of HB1xp67 repeaters (instances named wire* and
+load_slew*, which repair_design names; the repair after the copies
+inserted 630 buffers on 141 nets). Whether run r13 had the same chains
+was not read. The stage's setup repair removed the miss, and two hold
+rounds inserted 12,004 and 3,276 hold buffers, leaving +9.2 ps of setup
+and +5.1 ps of hold at the stage's end (4_slack_post_repair.rpt).
+
+At global routing the flow's report reads as below, against run r14.
+
+.. table:: Global routing, runs r14 and r15
+
+   ============================== ============== ==============
+   Figure                         r14            r15
+   ============================== ============== ==============
+   worst setup, flow report (ps)  -24.7          -35.5
+   setup TNS (ns)                 -0.440         -0.236
+   setup endpoints under 0        not read       23
+   hold violations                0              0
+   worst slew margin              18.8%          24.7%
+   overflow                       0              0
+   M2 / M3 usage                  49.95 / 39.67% 50.09 / 40.64%
+   wirelength (um)                1,573,627      1,558,822
+   design area (um2)              42,773         43,384
+   ============================== ============== ==============
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 223 buffers in 146 nets.
+   final |  5 | 559 | 260 | 3 | 61 | +0.1% | -12.638 | -5461.4 | -81.3 | 33 | u_ingress.in_data_q\[117\]$_DFF_P_/D
+   [INFO FLW-0009] Clock clk slack -35.468
+
+A session outside the flow read the worst paths of the global-route
+database with the guides' estimate (which read some nets without wire
+capacitance in run r14, so its figures are lower bounds). Every endpoint
+under 0 ps there is an in_data register, behind two delay cells that the
+tree stage's input-delay tuning chose for hold (HB4xp67 and BUFx2, 174
+ps). The new in_valid gate is not near the limit: the in_ready register
+has 66.5 ps of setup slack and the in_ready output 163.9 ps.
+
+.. code-block:: text
+
+   u_ingress.in_data_q[55]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1146.12 1157.68  -11.56 (VIOLATED)
+   u_ingress.in_ready$_DFF_P_/D (SDFHx1_ASAP7_75t_L)      1158.74 1092.20   66.53 (MET)
+   in_ready (output)                                        656.31  492.37  163.93 (MET)
+
+The ECO's Vt swaps, which take the delay cells too, handled the same
+kind of miss in run r13 (-7.4 ps to +3.1 ps).
+
+4 Detailed routing
+==================
+
+The router started at 00:15, alone at 14 threads. Its first pass reached
+30% after 5 minutes with 44.8 GB in use.
+
+.. table:: Stage times, runs r13 and r15
+
+   ========================== ============ ============
+   Step                       r13 (s)      r15 (s)
+   ========================== ============ ============
+   1_2_yosys                  508          487
+   3_3_place_gp               569          662
+   3_4_place_resized          298          342
+   3_5_place_dp               269          312
+   4_1_cts                    1,247        1,476
+   5_1_grt                    1,583        1,710
+   ========================== ============ ============
+
+Placement and the tree ran beside continuous integration, which explains
+part of their longer times.

@@ -19,30 +19,42 @@ copies.
 ![Run r13 after detailed routing, fill and GDS](runs/r13_route.png)
 
 The block is **not signed off**, and release 1.0 has not been made.
-The figures of record come from run r13 (runs/r13.rst): `make flow` of
-commit 137fd3d from an empty build folder, which the detailed router
-ended with no marker after eight passes (3 h 25 min at 14 threads),
-followed by the ECO of Vt swaps and the leakage recovery of commit
-042a80c. The whole sign-off run on its layout (`signoff run
-signoff/crsic.toml --record`, configuration of commit 4a2fed8, recorded
-in runs/signoff.csv) was made on the flow's database before the ECO,
-which has the same wires. It ends in SIGNOFF FAIL. Routing (no
-violation, open or short), DRC, LVS, placement, hold in every mode and
-corner and port skew pass. Setup misses by 7.4 ps at SS in 11 input
-registers, five clock pins and 26 data pins exceed their slew limits,
-and the grid and IR checks fail because 280 input delay cells have no
-supply nets. On the recovered layout, sign-off's timing checks (`--only`)
-pass setup and hold in both modes at every corner (+3.1 ps of setup at
-SS), and 23 data pins stay over the slew limit. The slew misses need
-buffers, which the layout of record can only get with a router pass
-over the whole block, and their causes lie before routing (runs/r14.rst
-section 5). Commit 76b1a24 connects the delay cells' supplies.
 
-Run r14 (runs/r14.rst) is `make signoff` of commit e3da4fd from a clean
-checkout, the intended release run. It repeats run r13 to the last
-digit up to global routing, on a host that runs those stages 1.35 to
-1.88 times slower, so the run did not end within its session. What it
-reached is given in its record.
+The RTL was repaired after its freeze (commit df6bb55, section RTL
+repair below): a source paced at one pilot every three cycles is now
+taken at its own rate, the status queue holds every status that the
+pipeline can carry, and the RTL's assertions stay off in shift mode
+until a reset. Run r15 (runs/r15.rst) is `make signoff` of the repaired
+RTL from an empty build folder, on the flow of commit fd8bb1d, which
+also splits clock-gate copies by span and repairs slew 30% under the
+limit. Its global routing read -35.5 ps of setup in the flow's report
+(23 endpoints, in_data registers behind hold delay cells), no hold miss
+and no overflow, and it was in detailed routing when this text was
+written. runs/r15.rst gives how far it got.
+
+Until run r15 reaches sign-off, the figures of record come from run r13
+(runs/r13.rst), the layout of the frozen RTL a2d62f8, which does not
+have the repair: `make flow` of commit 137fd3d from an empty build
+folder, which the detailed router ended with no marker after eight
+passes (3 h 25 min at 14 threads), followed by the ECO of Vt swaps and
+the leakage recovery of commit 042a80c. The whole sign-off run on its
+layout (`signoff run signoff/crsic.toml --record`, configuration of
+commit 4a2fed8, recorded in runs/signoff.csv) was made on the flow's
+database before the ECO, which has the same wires. It ends in SIGNOFF
+FAIL. Routing (no violation, open or short), DRC, LVS, placement, hold
+in every mode and corner and port skew pass. Setup misses by 7.4 ps at
+SS in 11 input registers, five clock pins and 26 data pins exceed their
+slew limits, and the grid and IR checks fail because 280 input delay
+cells have no supply nets. On the recovered layout, sign-off's timing
+checks (`--only`) pass setup and hold in both modes at every corner
+(+3.1 ps of setup at SS), and 23 data pins stay over the slew limit.
+Commit 76b1a24 connects the delay cells' supplies, and run r14's
+global-route database has them connected.
+
+Run r14 (runs/r14.rst) is `make signoff` of commit e3da4fd, the frozen
+RTL, from a clean checkout. It repeats run r13 to the last digit up to
+global routing, on a host that ran those stages 1.35 to 1.88 times
+slower, so it did not end within its session.
 
 Run r5 (RTL a2d62f8, flow of commit 484e510, sign-off commit
 eeb338e) was the previous layout with a sign-off run. The changes since
@@ -69,46 +81,64 @@ run r5:
   the rtl check finds without a partner, in place of whole families (rtl
   passes on run r7's routed database, commit 03c69a3).
 
-## RTL freeze
+## RTL freeze and repair
 
-The RTL of commit a2d62f8 is frozen. Later changes to rtl/ come as ECOs:
-a patch in eco/ that make applies to a copy, with a script on the frozen
-database and a sign-off configuration of their own. The outline comes
-from run r3's synthesis of this RTL at 54% utilization and 1.4:1 (doc/spec.rst
-section 7):
+The RTL of commit a2d62f8 was frozen. Its outline comes from run r3's
+synthesis of that RTL at 54% utilization and 1.4:1 (doc/spec.rst section
+7), and it is kept for every later RTL (CORE_ROWS and CORE_SITES in
+flow/config.mk):
 
 | Item | Value |
 |---|---|
 | die | 314.118 x 224.370 um (1.400:1), 70,478 um2 |
 | core | 310.338 x 221.670 um, 68,792.6 um2 |
-| utilization at floorplan | 53.9% (27,934.6 um2 of cells, 9,129.1 um2 of SRAM) |
+| utilization at floorplan | 53.9% for RTL a2d62f8 (27,934.6 um2 of cells, 9,129.1 um2 of SRAM); 54.3% for the repaired RTL (28,220.4 um2 of cells) |
 
 The last RTL changes before the freeze came from run r1's reports: shorter
 stages from the pivot chain to the lanes (commit 25f5e69), because 1,048 of
 r1's 1,390 setup misses after the tree lay in the solver, and egress clock
 gates that open on the pipeline side alone (commit a2d62f8), because
 their enables, which waited for out_ready, missed by up to 131 ps. On the
-frozen RTL, `signoff run --only lock,design,bench,coverage,mutants` passes
-with 99.6% of lines and 98.0% of branches covered (at least 90% of each
-from freeze on, in CI) and mutants caught 29 of 30 and 20 of 20. The one
-survivor is equivalent: scripts/mutant_equiv.sh proves it
-(MUTANT-EQUIV PASS).
+frozen RTL, `signoff run --only lock,design,bench,coverage,mutants` passed
+with 99.6% of lines and 98.0% of branches covered and mutants caught 29
+of 30 and 20 of 20 (the survivor proved equivalent by
+scripts/mutant_equiv.sh).
+
+The repair of commit df6bb55 changes three things, each found by a
+whole-block simulation and each covered by a bench case that fails on
+RTL a2d62f8 (runs/r15.rst section 2):
+
+| Fault of RTL a2d62f8 | Repair | Case |
+|---|---|---|
+| in_ready toggled every cycle, so a source paced at one pilot every 3 cycles took 4.00 cycles a pilot | in_valid reaches the in_ready register through one gate, and in_ready stays high until a transfer (interface sections 2 and 5) | pace3: 3,987 edges, bursts of 1,200 cycles |
+| a fifth status in flight waited for a free entry of a 4-entry queue, and held pilots up to 90 cycles | a 25-entry queue, the most statuses the pipeline can carry (interface section 4.3, spec section 4) | statuses: pilots at most 56 cycles, statuses 58 |
+| assertions fired in shift mode and until the next reset | every module's assertions are off from scan_en high until a reset has acted | shift: 9 shift events |
+
+The repair adds 1,225 flip-flops and is taken through a new run from
+synthesis (run r15), not as an ECO on a routed database: no cell-level
+patch of that size keeps the routed layout, and the outline is kept
+instead. The ECO and recovery scripts (flow/eco.tcl, flow/recover.tcl)
+still run on every routed database as stages of `make`.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run that made it. Sign-off's figures come from
-the whole sign-off run of commit 4a2fed8 on run r13's layout before the
-ECO (flow commit 137fd3d); the recovered layout's are the recovery's own
-reading and the project's scripts (commit 042a80c). Those that involve
-the SRAMs are estimates, since the SRAMs have only a typical view.
+measured figure, with the run that made it. The function rows come from
+the bench of commit 1a014a2 on the repaired RTL. The layout rows come
+from run r13, the layout of the frozen RTL a2d62f8: sign-off's figures
+from the whole sign-off run of commit 4a2fed8 on that layout before the
+ECO (flow commit 137fd3d), the recovered layout's from the recovery's
+own reading and the project's scripts (commit 042a80c). Those that
+involve the SRAMs are estimates, since the SRAMs have only a typical
+view.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | +3.1 ps in func on the recovered layout (in_ready output budget); TT +80.1, FF +108.6; shift +4,465.9 at SS. Before the ECO -7.4 ps (11 in_data registers) | run r13, sign-off (--only timing checks on the recovered layout; whole run before the ECO) |
 | Hold at SS and FF | slack >= 0 | +9.2 ps at SS, +8.4 at TT, +6.5 at FF in both modes on the recovered layout | run r13, sign-off (--only) |
-| Latency, last tone to cleaned pilot | <= 64 cycles | 55 | bench workload, RTL a2d62f8 (sign-off run of r13) |
-| Pilot interval, source always valid | <= 3 cycles | 2.12 | bench workload, RTL a2d62f8 (sign-off run of r13) |
+| Latency, last tone to cleaned pilot | <= 64 cycles | 55 in the workload run; at most 56 for a pilot and 58 for a status over every bench run with out_ready high | bench of commit 1a014a2, repaired RTL |
+| Pilot interval, source always valid | <= 3 cycles | 2.12 | bench workload, repaired RTL |
+| Ingress at the FFT engine's pace | one pilot every 3 cycles taken | a burst of 400 pilots in 1,200 cycles; 1,206 and 1,210 with one and two configuration beats inside it (case pace3) | bench of commit 1a014a2, repaired RTL |
 | SLVT share of cells | <= 32% | 2.6% of the recovered design (8.2% before the recovery) | run r13 (scripts/vt_census.tcl) |
 | RVT share after recovery | >= 30% | 88.3% of the recovered design (69.6% before) | run r13 (scripts/vt_census.tcl) |
 | Outline | 1.4:1, 54% at floorplan | die 314.118 x 224.370 um (1.400), 53.9% at floorplan, 62.2% of the core after routing | run r13 (scripts/utilization.tcl) |
@@ -121,12 +151,16 @@ the SRAMs are estimates, since the SRAMs have only a typical view.
 
 Closed:
 
-* `make test` (continuous integration) from a clean checkout of commit
-  546d14d: model tests, `signoff run --only lock,design,bench,coverage,mutants`
-  (99.6% of lines and 98.0% of branches covered on the frozen RTL at
-  freeze; mutants 29 of 30 and 20 of 20, the survivor proved equivalent
-  by scripts/mutant_equiv.sh), the flow through global placement, the
-  early checks and the floorplan check.
+* `make test` (continuous integration, `.ci/run` with an empty HOME) on
+  a clone of commit 1a014a2, the repaired RTL, in 1,318 s beside a flow
+  run: model tests, `signoff run --only
+  lock,design,bench,coverage,mutants` (12 bench runs; 99.7% of lines and
+  98.5% of branches covered; mutants 29 of 30 and 20 of 20, the survivor
+  the same one that scripts/mutant_equiv.sh proved equivalent on the
+  frozen RTL), the flow through global placement, the early checks and
+  the floorplan check (54.3% at floorplan).
+* The three bench cases of the RTL repair fail on RTL a2d62f8 and pass on
+  the repaired RTL (runs/r15.rst section 2).
 * On run r13's layout, in the whole sign-off run (runs/r13.rst section
   4): lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
   structure, crossings, placement, macros, routing (no violation, open
@@ -170,23 +204,29 @@ Open:
   SLVT BUFx24. On the routed layout both need buffers and so a router
   pass over the whole block (ECO_BUFFERS=1), which has not been run.
   Their causes lie before routing (runs/r14.rst section 5): the clock
-  gates' flops are grouped by count alone, so one leaf spans 72.8 x 66.4
-  um, and the 72 loads hang from one end of their cluster, a slew that
-  the flow's repair did not mend. Neither fix has
-  been run.
+  gates' flops were grouped by count alone, so one leaf spanned 72.8 x
+  66.4 um, and the 72 loads hang from one end of their cluster, a slew
+  that the flow's repair at 20% did not mend. Run r15 carries both fixes
+  (copies within 30 um, slew repair 30% under the limit, which left the
+  worst estimated slew 24.7% under it at global routing) and has not yet
+  reached sign-off.
 * Grid and IR drop: the 280 input delay cells of run r13's layout have
   no supply nets (560 pins), because global_connect skips dont_touch
   cells, so IR could not be counted, on the flow's layout and on the
   recovered one. Commit 76b1a24 connects them in the flow, and the ECO
   connects them on older databases (seen in a trial on the recovered
-  database). Run r14 is the first flow with the fix and has not reached
-  sign-off.
-* A whole sign-off run on the recovered layout, and release 1.0.
+  database). Runs r14 and r15 have the fix in the flow and have not
+  reached sign-off.
+* Run r15, the repaired RTL through the flow, the ECO, the recovery, the
+  whole sign-off run and the views. Its global routing reads -35.5 ps of
+  setup on in_data registers in the flow's report, for the ECO's swaps.
+* A whole sign-off run on a recovered layout, and release 1.0.
 * The padding against the first router pass's markers (commit 6f0580e)
   did not lower them (runs r11 to r13); the route still ends with none,
   after eight passes.
 * The clock gates' enables: copying the gates costs up to 617 ps on
-  their enables before repair (run r9), which setup repair takes back.
+  their enables before repair (run r9), and 962.3 ps with the copies by
+  span (run r15), which setup repair takes back.
 
 ## Release
 
@@ -194,9 +234,9 @@ No release has been made, and release 1.0 has no commit yet. The
 release run is `make signoff` from a clean checkout followed by `signoff
 run signoff/crsic.toml --release`, which fails while any item is
 pending. Run r14 started it on commit e3da4fd, on a host on which the
-flow alone takes longer than a session (runs/r14.rst). Run r13 ran the
-same steps in parts (runs/r13.rst), with the whole run on the layout
-before the ECO.
+flow alone takes longer than a session (runs/r14.rst), and run r15 on the
+repaired RTL. Run r13 ran the same steps in parts (runs/r13.rst), with
+the whole run on the layout before the ECO.
 
 ## Layout of the repository
 
@@ -231,12 +271,12 @@ It runs the model's tests, then side by side the sign-off function checks
 placement, which runs without its timing-driven mode and is legalized
 for the early sign-off checks (lock, placement, exceptions, constrained,
 sdc) and the floorplan check (scripts/check_floorplan.py). Continuous
-integration passed in 23 min 42 s on commit 137fd3d, and `.ci/run`
-in a clean clone of commit 5b42805 in 24 min 32 s, with an empty
-environment and home folder (earlier, with placement in its timing mode
-and the function checks first: 83 to 87 min). Synthesis takes about 9
-minutes of it and global placement 12, so the aim of 20 minutes is not
-reached.
+integration (`.ci/run` in a clean clone, with an empty home folder)
+passed in 21 min 58 s on commit 1a014a2, beside a flow run on the same
+machine, and in 24 min 32 s on commit 5b42805 (earlier, with placement
+in its timing mode and the function checks first: 83 to 87 min).
+Synthesis takes about 8 minutes of it and global placement 11, so the
+aim of 20 minutes is not reached.
 
 `make` runs the flow to GDS stage by stage (`make flow`), repairs the
 routed block by Vt swaps (`make eco`, flow/eco.tcl, into the flow variant
