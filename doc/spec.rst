@@ -285,8 +285,9 @@ The lanes start at position 24, while the chain still runs, because 1/d3 is
 first needed at their third level. Every multiplier of 16 bits or more has a
 carry-save tree stage and an add stage. The solver's latency is 40 advances.
 
-Around the solver, the ingress takes 2 cycles, the window 1 (plus 1 to wait
-for phase 0, and 2 more for the second pilot of a double emission), the
+Around the solver, the ingress takes 2 cycles (3 for a beat that lands in
+its skid between two slots), the window 1 (plus 1 to wait for phase 0, and
+2 more for the second pilot of a double emission), the
 filter 5, the canceller 2 and the egress 2. The bench's workload run
 measures a worst latency of 55 cycles (``FIGURE latency_cycles``).
 
