@@ -13,8 +13,10 @@ crsic design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. Each finding below is a
 failing case worked through the plan. A second reading of the plan and the
-requirements added DR-15 to DR-18. The last column names the test or run
-that covers the case. Bench runs are named by their plusargs
+requirements added DR-15 to DR-18. The repair of the RTL after its freeze
+(the ingress grant, the status queue and the assertions in shift mode) was
+reviewed in the same way, which gave DR-19 to DR-23. The last column names
+the test or run that covers the case. Bench runs are named by their plusargs
 (tests/cases/ and tb/crsic_tb.sv).
 
 .. table:: Review findings
@@ -77,4 +79,24 @@ that covers the case. Bench runs are named by their plusargs
           residual reads meet on one          of opposite parity, which      run, case=irregular
           macro                               never hold tokens in one
                                               cycle
+   DR-19  a clean close on tone 199  minor    the sixth-edge stall applies   case=pace3 (third symbol: beat
+          held the next beat to the           only to beats that do not      399 at gap 4, then a
+          seventh edge, against one           close a symbol; the bench      configuration beat at gap 2)
+          of two stall rules that             leaves the beat after a close
+          applied to it                       unbounded
+   DR-20  posted-write stalls were   minor    the stall table names every    interface section 5; the
+          missing from the stall              stand of the pipeline          bench cannot see these stalls
+          table
+   DR-21  a beat offered at the      minor    the rule counts from the third case=irregular under the
+          second edge waited a cycle          edge, and the wait at the      stated rule
+          behind a beat still in the          second edge is stated
+          skid
+   DR-22  the status queue needs 13  minor    statuses leave the window at   case=statuses (peak occupancy
+          entries, not 25: statuses           least two slots apart, so 13   13); the egress asserts the
+          are at least 4 advances             entries suffice. Not made in   bound in every run
+          apart, since each trigger           run r15, which was under way
+          needs an idle window                with 25 (588 flops unused)
+   DR-23  in_valid passes three      minor    interface section 2 and the    run r15 at global routing:
+          gates to the in_ready               integration notes say "a few   +66.5 ps of setup at the
+          register, not one                   gates"                         in_ready register
    ====== ========================== ======== ============================== ==============================

@@ -116,8 +116,8 @@ There is one clock, clk, and the block is timed in the two modes below.
 ----------------
 
 Every port is registered inside the block (the interface specification,
-section 2). in_valid alone also passes one gate to the in_ready register,
-inside the same budget. Each budget below is the maximum delay outside the block that
+section 2). in_valid alone also passes a few gates to the in_ready
+register, inside the same budget. Each budget below is the maximum delay outside the block that
 is left to the top, in both directions. It counts from the rising edge of
 clk as it arrives at the register nearest the registers' mean clock
 arrival, not at the clk pin. Minimum delays are 0 ps. Inputs are driven by

@@ -23,8 +23,9 @@ clock, clk, and one synchronous active-low reset, rst_n.
 
 The ports are listed in the table below. Every in_* input is captured in a
 flip-flop with no logic in front, and every output comes straight from a
-flip-flop. in_valid also reaches the in_ready flip-flop through one gate,
-so that in_ready falls after a transfer (section 5). out_ready steers only
+flip-flop. in_valid also reaches the in_ready flip-flop, through a few
+gates shared with the reset, so that in_ready falls after a transfer
+(section 5). out_ready steers only
 the egress output register and its skid entries. The pipeline's advance is
 derived from registered state, never from a port.
 
@@ -207,10 +208,13 @@ registered grant. A beat offered while in_ready is low is not taken, and the
 source must hold it. in_ready is low in the cycle after every transfer, so
 the block takes at most one ingress beat every two cycles. Otherwise
 in_ready is high whenever the block can take the next beat, and it stays
-high until a beat is transferred. A beat offered in any later cycle is
-therefore taken in the cycle in which it is offered, except in the cases of
-the following table. A source that sends one pilot every three cycles thus
-takes 1,197 cycles for the 400 pilot beats of a burst, plus those stalls.
+high until a beat is transferred. A beat first offered at the third edge
+after the previous transfer or later is therefore taken in the cycle in
+which it is offered, except in the cases of the following table. A beat
+offered at the second edge can wait one cycle more while the beat before
+it still waits in the skid for a slot. A source that sends one pilot every
+three cycles thus takes 1,197 cycles for the 400 pilot beats of a burst,
+plus those stalls.
 
 .. table:: Ingress stalls
 
@@ -218,13 +222,15 @@ takes 1,197 cycles for the 400 pilot beats of a burst, plus those stalls.
    Condition                               The next beat is taken
    ======================================= ==================================
    the previous beat was a configuration   at the latest at the sixth edge
-   beat or a pilot beat of tone 2 or 199   after that beat's transfer, when
-                                           offered by then
+   beat, or a pilot beat of tone 2 or 199  after that beat's transfer, when
+   that does not close the symbol          offered by then
    the previous beat closed a symbol       once the close's pilots and
                                            status have entered the pipeline
    the previous beat was a header          once the header has been
                                            accepted (section 6.2)
-   egress backpressure                     once the pipeline advances again
+   the pipeline stands (egress             later by the cycles it stands
+   backpressure, or a posted memory
+   write buffer full)
    reset                                   as section 7 gives
    ======================================= ==================================
 
