@@ -203,8 +203,9 @@ class Case:
         self.beat(model.TAG_HEADER, model.header_data(ns, l, ext_cp), gap)
         return model.Header(ns, l, ext_cp)
 
-    def pilots(self, air, header, first=0, count=400, last_at=399, inserts=None, tones=None):
+    def pilots(self, air, header, first=0, count=400, last_at=399, inserts=None, tones=None, gaps=None):
         inserts = inserts or {}
+        gaps = gaps or {}
         for j in range(first, first + count):
             for tag, data in inserts.get(j, []):
                 self.beat(tag, data)
@@ -213,7 +214,7 @@ class Case:
             port = j % 2
             values = tones(port, m) if tones else air.tone(header, port, m)
             tag = model.TAG_PILOT | (model.TAG_LAST if j == last_at else 0)
-            self.beat(tag, model.pack_antennas(values))
+            self.beat(tag, model.pack_antennas(values), gaps.get(j))
 
     def symbol(self, air, ns, l, ext_cp=0, **options):
         header = self.header(ns, l, ext_cp)
@@ -330,7 +331,9 @@ Gap 2 between beats. The first symbol runs with no interferer. A
 configuration beat in its middle enables one interferer at the next header.
 In the second symbol a configuration beat is replaced by a later one before
 the header, which enables two interferers and changes interferer 1's cell
-ID.
+ID. The third symbol closes with its last pilot beat at gap 4, followed by a
+configuration beat at gap 2 that only raises the loading floor, so the
+fourth symbol still uses the third one's tones.
 """)
     air = Air(1103, [(SERVING, 0.0), (NEAR, -5.0), (FAR, -9.0), (OTHER, -6.0)])
     case.config((SERVING, NEAR, FAR), 0, 1, 2, 2)
@@ -341,10 +344,14 @@ ID.
         100: [config_beat((SERVING, FOURTH, FAR), 1, 3, 3, 600)],
         301: [config_beat((SERVING, OTHER, FAR), 2, 2, 3, 6)],
     })
-    case.symbol(air, 3, 0)
+    case.symbol(air, 3, 0, gaps={399: 4})
+    case.config((SERVING, OTHER, FAR), 2, 2, 3, 9)
+    case.symbol(air, 3, 4)
     case.note("air: %d (serving), %d at -5 dB, %d at -9 dB, %d at -6 dB" % (SERVING, NEAR, FAR, OTHER))
     case.note("symbol (2,0): n_int 0; (2,4): n_int 1 with interferer %d; (3,0): n_int 2, "
-              "interferer 1 now %d (state of cell 1 cleared, no previous tones)" % (NEAR, OTHER))
+              "interferer 1 now %d (state of cell 1 cleared, no previous tones); (3,4): floor 9, "
+              "same cells, previous tones of (3,0)" % (NEAR, OTHER))
+    case.note("last pilot beat of (3,0) at gap 4, then the configuration beat at gap 2")
     return case
 
 

@@ -423,7 +423,7 @@ module crsic_tb;
         bit    in_symbol;
         bit    closing;
         int    burst;
-        int    previous;
+        bit    held;
         logic [151:0] entry;
         logic [295:0] record;
 
@@ -476,28 +476,32 @@ module crsic_tb;
         budget    = RESET_CYCLES + LATENCY_LIMIT + TAIL_CYCLES;
         in_symbol = 1'b0;
         burst     = 0;
-        previous  = BEAT_OTHER;
+        held      = 1'b0;
         in_records = 0;
         while (in_records < MAX_RECORDS && in_mem[in_records][151:144] != 8'd2) begin
             entry = in_mem[in_records];
             case (entry[151:144])
                 8'd0: begin
                     budget += (entry[143:136] > 8'd1) ? int'(entry[143:136]) + 1 : 2;
-                    if (previous != BEAT_PLAIN && previous != BEAT_OTHER)
+                    if (held)
                         budget += HOLD_EDGES - 2;
+                    held = 1'b0;
                     case (entry[129:128])
                         2'd0: begin
                             if (!in_symbol) begin
                                 if (!entry[130])
                                     beat_class[in_beats] = BEAT_PLAIN;
                             end else begin
+                                // The beat after any close waits for the close's pilots and status,
+                                // so it has no limit, even when the close is tone 199.
                                 closing = entry[130] || burst == SYMBOL_PILOTS - 1;
-                                if (closing && !(entry[130] && burst == SYMBOL_PILOTS - 1))
+                                if (closing)
                                     beat_class[in_beats] = BEAT_OTHER;
                                 else if (burst / 2 == 2 || burst / 2 == 199)
                                     beat_class[in_beats] = BEAT_DOUBLE;
                                 else
                                     beat_class[in_beats] = BEAT_PLAIN;
+                                held = burst / 2 == 2 || burst / 2 == 199;
                                 burst++;
                                 in_symbol = !closing;
                             end
@@ -511,7 +515,7 @@ module crsic_tb;
                         2'd2: beat_class[in_beats] = BEAT_CONFIG;
                         default: ;
                     endcase
-                    previous = beat_class[in_beats];
+                    held |= beat_class[in_beats] == BEAT_CONFIG || beat_class[in_beats] == BEAT_HEADER;
                     in_beats++;
                 end
                 8'd1, 8'd3: begin
