@@ -36,6 +36,7 @@ each run is the .rst file of its name, with its layout picture.
    r12   GDS          -20.0      -0.257    +5.1       0          0        not read 42,773
    r13   swap ECO     +5.6       0         +5.2       0          0        not read 42,773
    r14   route, it. 1 -24.7      -0.440    no miss    0          50,479   not read 42,773
+   r15   GDS          -5.3       -0.020    +1.8       0          0        not read 43,384
    ===== ============ ========== ========= ========== ========== ======== ======== ===========
 
 Cells are the placed standard cells without taps and fill. Area is the
@@ -81,7 +82,11 @@ checkout on a slower host (runs/r14.rst), which repeats r12 up to global
 routing: its timing figures are the flow's at global routing (no hold
 miss in the global-route report), and its DRC count is the router's
 markers after the first pass; the second pass was running when the
-record was written. r3's cell count after
+record was written. r15 is `make signoff` of the repaired RTL on the flow
+of commit fd8bb1d from an empty build folder (runs/r15.rst): its figures
+are the flow's final report before the ECO, hold at FF, its DRC count is
+the router's markers after its sixth and last pass, and its area is the
+flow's design area. r3's cell count after
 the tree is the
 detailed placer's count less the taps; its placed figures were +2.1 ps,
 195.6k cells and 39,291 um2.

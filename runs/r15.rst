@@ -126,8 +126,30 @@ kind of miss in run r13 (-7.4 ps to +3.1 ps).
 4 Detailed routing
 ==================
 
-The router started at 00:15, alone at 14 threads. Its first pass reached
-30% after 5 minutes with 44.8 GB in use.
+The router started at 00:15, alone at 14 threads, and ended at 03:40
+with no marker after six passes (3 h 25 min, 38.7 CPU hours, peak 47.8
+GB with up to 24 GB of swap). Run r13 needed eight passes for the same
+result. The passes are listed below.
+
+.. table:: Router passes, run r15
+
+   ====== ============ ============
+   Pass   Markers      Wall time
+   ====== ============ ============
+   0      51,171       47 min 56 s
+   1      5,034        1 h 28 min
+   2      2,753        40 min 12 s
+   3      123          19 min 46 s
+   4      3            3 min 49 s
+   5      0            4 s
+   ====== ============ ============
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1196325 um.
+   Total wire length on LAYER M7 = 2513 um.
+   Total number of vias = 2143669.
 
 .. table:: Stage times, runs r13 and r15
 
@@ -143,4 +165,43 @@ The router started at 00:15, alone at 14 threads. Its first pass reached
    ========================== ============ ============
 
 Placement and the tree ran beside continuous integration, which explains
-part of their longer times.
+part of their longer times. The route took 12,305 s (run r13: 3 h 25 min
+as well, over eight passes).
+
+5 Finish
+========
+
+The finish stage (fill, OpenRCX extraction, final report, GDS) ended at
+03:57. Its report reads the timing below with the flow's own parasitics
+and margins, which read 10 to 13 ps worse than sign-off in run r13.
+
+.. table:: Final report, runs r12 and r13 (the same route) and r15
+
+   ============================== ============== ==============
+   Figure                         r12, r13       r15
+   ============================== ============== ==============
+   worst setup (ps)               -20.0          -5.3
+   setup TNS (ns)                 -0.257         -0.020
+   setup endpoints under 0        not read       7
+   worst hold (ps)                +5.1           +1.8
+   worst slew margin              not read       8.0%
+   design area (um2)              42,773         43,384
+   ============================== ============== ==============
+
+.. code-block:: text
+
+   Startpoint: in_data[71] (input port clocked by clk)
+     input_delay_192/Y (HB4xp67_ASAP7_75t_R)   121.86
+     input_delay_193/Y (HB2xp67_ASAP7_75t_L)    64.83
+   u_ingress.in_data_q[71]$_DFF_P_/D            -5.32   slack (VIOLATED)
+   u_filter.g_square[5].square_in[23]$_DFF_P_/D -2.45   slack (VIOLATED)
+
+The worst setup paths are again the in_data inputs behind two hold delay
+cells, and one reg-to-reg path of the filter. The flow's own drop
+analysis reads 44.8 mV on VDD and 43.5 mV on VSS at SS. It is not
+sign-off's IR check, which counts 3 mW for each SRAM and the workload's
+activity, and it was not compared with it here.
+
+.. figure:: r15_route.png
+
+   Run r15 after detailed routing, fill and GDS.

@@ -16,7 +16,7 @@ symbols, subtracts the interferers' reconstructed pilots and sends the
 cleaned serving pilot with the serving estimate. The chip carries four
 copies.
 
-![Run r13 after detailed routing, fill and GDS](runs/r13_route.png)
+![Run r15 after detailed routing, fill and GDS](runs/r15_route.png)
 
 The block is **not signed off**, and release 1.0 has not been made.
 
@@ -29,8 +29,11 @@ RTL from an empty build folder, on the flow of commit fd8bb1d, which
 also splits clock-gate copies by span and repairs slew 30% under the
 limit. Its global routing read -35.5 ps of setup in the flow's report
 (23 endpoints, in_data registers behind hold delay cells), no hold miss
-and no overflow, and it was in detailed routing when this text was
-written. runs/r15.rst gives how far it got.
+and no overflow. The router ended with no marker after six passes (3 h
+25 min at 14 threads), and the flow's final report reads -5.3 ps of
+setup (7 endpoints) and +1.8 ps of hold before the ECO. The ECO, the
+recovery and the whole sign-off run of run r15 were running when this
+text was written; runs/r15.rst gives how far they got.
 
 Until run r15 reaches sign-off, the figures of record come from run r13
 (runs/r13.rst), the layout of the frozen RTL a2d62f8, which does not
