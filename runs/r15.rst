@@ -205,3 +205,31 @@ activity, and it was not compared with it here.
 .. figure:: r15_route.png
 
    Run r15 after detailed routing, fill and GDS.
+
+6 ECO
+=====
+
+The ECO (flow/eco.tcl) read the routed block with its extracted SPEF at
+both corners. It kept 11 Vt swaps, and its search for pins over their
+slew or capacitance limit found none. Both data slew misses of run r13 are
+gone with the 30% slew margin.
+
+.. code-block:: text
+
+   == Vt swaps kept: 11 cells
+   LVT -> SLVT 1,  RVT -> LVT 9,  LVT -> RVT 1
+   == timing after the Vt swaps
+   worst slack max -2.09
+   worst slack min 2.55
+   u_filter.g_square[5].square_in[23]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1230.05 1232.14 -2.09 (VIOLATED)
+   == clock sinks over 75 ps at the slow corner
+   u_memory_control.g_est[0].u_buffer.write_pointer$_SDFF_PN0_/CLK  117.1 ps  net clknet_2_3_0_clk_regs
+   == 0 pins over their slew or capacitance limit
+
+The in_data paths met after the swaps of their delay cells. One filter
+path stays 2.1 ps short at SS in the ECO's reading, already on SLVT cells,
+so no swap is left on it. The clock slew search found one sink at 117.1
+ps at SS on an upper tree net (clknet_2_3_0_clk_regs, a BUFx8 with 10
+loads), which the span split of the gate copies does not reach, because
+it lies above the gates. An SLVT driver still gave 108.7 ps, so it was
+kept as it was.
