@@ -233,3 +233,85 @@ ps at SS on an upper tree net (clknet_2_3_0_clk_regs, a BUFx8 with 10
 loads), which the span split of the gate copies does not reach, because
 it lies above the gates. An SLVT driver still gave 108.7 ps, so it was
 kept as it was.
+
+7 Recovery
+==========
+
+The recovery (flow/recover.tcl) swapped cells with slack to RVT with the
+routed SPEF at every corner, keeping 5 ps of setup at SS and 4 ps of hold
+at FF and TT, and undoing any swap that made a slew or capacitance
+violator. Its own reading is below.
+
+.. table:: Recovery, run r15 (recover.tcl's reading)
+
+   =========================== ============ ============
+   Figure                      before       after
+   =========================== ============ ============
+   SLVT share of cells         7.2%         2.6%
+   RVT share of cells          69.9%        88.4%
+   leakage at TT (mW)          1.353        1.177
+   leakage at SS (mW)          3.703        2.408
+   worst setup at SS (ps)      -2.09        -1.96
+   worst hold at SS / FF (ps)  +3.83 / +2.55 +3.81 / +2.53
+   worst setup at TT / FF (ps) +98.6 / +136.7 +89.0 / +130.9
+   pins over slew or cap       0            0
+   =========================== ============ ============
+
+The leakage figures include the SRAMs' typical view and are estimates.
+
+8 Sign-off
+==========
+
+The whole sign-off run (`signoff run signoff/crsic.toml -D
+variant=base_eco_recover --record`, configuration of commit b311a5a) on
+the recovered layout ended in SIGNOFF OPEN: 26 checks passed, two are
+open on their pending rows, and frozen, antenna, rebuilt, levels, faults
+and record had nothing to judge. Its figures are in runs/signoff.csv.
+The views and the project's own checks, run beside it, passed
+(OWN-CHECKS PASS).
+
+.. code-block:: text
+
+   SIGNOFF OPEN crsic (not signed off): 26 passed; open: slack, clocks
+   fail setup/func/SS: -0.001962 ns, u_filter.g_stage_3[10].port$_DFF_P_/QN to u_filter.g_square[5].square_in[23]$_DFF_P_/D; 1 of 67798 endpoints
+   fail slew/func/TT: 99.474 ps (at most 60), u_memory_control.g_est[0].u_buffer.write_pointer$_SDFF_PN0_/CLK; 1 of 32401 pins over
+   PASS electrical: 0 pins over; worst _235285_/A2 0.3127 ns (at most 0.32)
+   PASS ir: 0.90014 % on VDD, 0.90929 % on VSS
+
+The table compares it with run r13's whole run (frozen RTL, layout before
+the ECO) and with r13's recovered layout (--only timing checks).
+
+.. table:: Sign-off, runs r13 and r15
+
+   ============================== ===================== ======================
+   Figure                         r13                   r15 (recovered layout)
+   ============================== ===================== ======================
+   verdict                        FAIL (before the ECO) OPEN
+   setup func SS / TT / FF (ps)   -7.4; recovered +3.1  -1.96 / +94.2 / +135.5
+                                  / +80.1 / +108.6
+   hold func SS / TT / FF (ps)    +9.2 / +8.4 / +6.5    +3.9 / +3.4 / +1.9
+   setup shift SS (ps)            +4,465.9              +4,462.6
+   data slew, pins over 320 ps    26 (worst 337.4)      0 (worst 312.7)
+   clock slew, pins over 60 ps TT 5 (worst 79.9)        1 (99.5)
+   port skew at SS (ps)           23.1                  19.4
+   grid and IR                    fail (280 cells)      pass, 0.90 / 0.91%
+   power at TT, workload (mW)     162.8                 161.7
+   routing, DRC, LVS              pass                  pass
+   ============================== ===================== ======================
+
+Both data slew misses and the egress clock leaf of run r13 are gone: the
+30% slew margin and the span limit on gate copies mended them at their
+causes. Two misses are left, each on one pin. The setup miss is the
+filter path of the ECO (section 6), 1.96 ps at SS, on SLVT cells. The
+clock slew miss is the upper tree net clknet_2_3_0_clk_regs, a BUFx8
+whose far sink reads 99.5 ps at TT; the tree builder placed it, and no
+span limit of the gate copies reaches it. Both need a resize or a buffer
+with a router pass over the block (ECO_BUFFERS=1), which was not run.
+Power and IR figures rest on the SRAMs' typical view and are estimates.
+
+9 Not run
+=========
+
+`signoff run --release` was not run, because two items are open. The
+13-entry status queue of design review finding DR-22 was not made, so
+that the RTL of this run stays the RTL of the repository.

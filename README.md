@@ -20,39 +20,27 @@ copies.
 
 The block is **not signed off**, and release 1.0 has not been made.
 
-The RTL was repaired after its freeze (commit df6bb55, section RTL
-repair below): a source paced at one pilot every three cycles is now
-taken at its own rate, the status queue holds every status that the
-pipeline can carry, and the RTL's assertions stay off in shift mode
-until a reset. Run r15 (runs/r15.rst) is `make signoff` of the repaired
-RTL from an empty build folder, on the flow of commit fd8bb1d, which
-also splits clock-gate copies by span and repairs slew 30% under the
-limit. Its global routing read -35.5 ps of setup in the flow's report
-(23 endpoints, in_data registers behind hold delay cells), no hold miss
-and no overflow. The router ended with no marker after six passes (3 h
-25 min at 14 threads), and the flow's final report reads -5.3 ps of
-setup (7 endpoints) and +1.8 ps of hold before the ECO. The ECO, the
-recovery and the whole sign-off run of run r15 were running when this
-text was written; runs/r15.rst gives how far they got.
+The figures of record come from run r15 (runs/r15.rst): `make signoff`
+of the repaired RTL (commit df6bb55) on the flow of commit fd8bb1d, from
+an empty build folder. The router ended with no marker after six passes
+(3 h 25 min at 14 threads); the ECO of Vt swaps and the leakage recovery
+followed. The whole sign-off run on the recovered layout (`signoff run
+signoff/crsic.toml --record`, configuration of commit b311a5a, recorded
+in runs/signoff.csv) ends in **SIGNOFF OPEN**: 26 checks pass, among them
+routing, DRC, LVS, grid, IR (0.90% on VDD, 0.91% on VSS), electrical,
+hold in both modes at every corner, port skew, power, equivalence,
+gate-level simulation, coverage and mutants. Two items stay open, each
+on one pin and each on its pending row: one filter path misses setup by
+1.96 ps at SS, and one clock pin reads 99.5 ps of slew at TT against 60
+ps. Both need a buffer or a resize with a router pass over the block,
+which was not run. The views and the project's own checks pass.
 
-Until run r15 reaches sign-off, the figures of record come from run r13
-(runs/r13.rst), the layout of the frozen RTL a2d62f8, which does not
-have the repair: `make flow` of commit 137fd3d from an empty build
-folder, which the detailed router ended with no marker after eight
-passes (3 h 25 min at 14 threads), followed by the ECO of Vt swaps and
-the leakage recovery of commit 042a80c. The whole sign-off run on its
-layout (`signoff run signoff/crsic.toml --record`, configuration of
-commit 4a2fed8, recorded in runs/signoff.csv) was made on the flow's
-database before the ECO, which has the same wires. It ends in SIGNOFF
-FAIL. Routing (no violation, open or short), DRC, LVS, placement, hold
-in every mode and corner and port skew pass. Setup misses by 7.4 ps at
-SS in 11 input registers, five clock pins and 26 data pins exceed their
-slew limits, and the grid and IR checks fail because 280 input delay
-cells have no supply nets. On the recovered layout, sign-off's timing
-checks (`--only`) pass setup and hold in both modes at every corner
-(+3.1 ps of setup at SS), and 23 data pins stay over the slew limit.
-Commit 76b1a24 connects the delay cells' supplies, and run r14's
-global-route database has them connected.
+Run r13 (runs/r13.rst) was the layout of the frozen RTL a2d62f8. Its
+whole sign-off run failed on setup (-7.4 ps before its ECO), 26 data
+pins and 5 clock pins over their slew limits, and the grid and IR checks.
+Run r15 mends the data slews with a 30% slew margin, the egress clock
+leaf with span-limited clock-gate copies, and the grid with the delay
+cells' supplies connected (commit 76b1a24).
 
 Run r14 (runs/r14.rst) is `make signoff` of commit e3da4fd, the frozen
 RTL, from a clean checkout. It repeats run r13 to the last digit up to
@@ -126,29 +114,28 @@ still run on every routed database as stages of `make`.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run that made it. The function rows come from
-the bench of commit 1a014a2 on the repaired RTL. The layout rows come
-from run r13, the layout of the frozen RTL a2d62f8: sign-off's figures
-from the whole sign-off run of commit 4a2fed8 on that layout before the
-ECO (flow commit 137fd3d), the recovered layout's from the recovery's
-own reading and the project's scripts (commit 042a80c). Those that
-involve the SRAMs are estimates, since the SRAMs have only a typical
-view.
+measured figure, with the run that made it. The layout rows come from run
+r15's whole sign-off run on the recovered layout (configuration of commit
+b311a5a) and the project's scripts on the same layout; the function rows
+from the bench of the repaired RTL. Figures that involve the SRAMs are
+estimates, since the SRAMs have only a typical view.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | +3.1 ps in func on the recovered layout (in_ready output budget); TT +80.1, FF +108.6; shift +4,465.9 at SS. Before the ECO -7.4 ps (11 in_data registers) | run r13, sign-off (--only timing checks on the recovered layout; whole run before the ECO) |
-| Hold at SS and FF | slack >= 0 | +9.2 ps at SS, +8.4 at TT, +6.5 at FF in both modes on the recovered layout | run r13, sign-off (--only) |
-| Latency, last tone to cleaned pilot | <= 64 cycles | 55 in the workload run; at most 56 for a pilot and 58 for a status over every bench run with out_ready high | bench of commit 1a014a2, repaired RTL |
-| Pilot interval, source always valid | <= 3 cycles | 2.12 | bench workload, repaired RTL |
+| Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | -1.96 ps in func at SS, 1 of 67,798 endpoints (filter path, open); TT +94.2, FF +135.5; shift +4,462.6 at SS | run r15, sign-off |
+| Hold at SS and FF | slack >= 0 | +3.9 ps at SS, +3.4 at TT, +1.9 at FF in both modes | run r15, sign-off |
+| Latency, last tone to cleaned pilot | <= 64 cycles | 55 in the workload run; at most 56 for a pilot and 58 for a status over every bench run with out_ready high | bench, repaired RTL (sign-off run of r15) |
+| Pilot interval, source always valid | <= 3 cycles | 2.12 | bench workload, repaired RTL (sign-off run of r15) |
 | Ingress at the FFT engine's pace | one pilot every 3 cycles taken | a burst of 400 pilots in 1,200 cycles; 1,206 and 1,210 with one and two configuration beats inside it (case pace3) | bench of commit 1a014a2, repaired RTL |
-| SLVT share of cells | <= 32% | 2.6% of the recovered design (8.2% before the recovery) | run r13 (scripts/vt_census.tcl) |
-| RVT share after recovery | >= 30% | 88.3% of the recovered design (69.6% before) | run r13 (scripts/vt_census.tcl) |
-| Outline | 1.4:1, 54% at floorplan | die 314.118 x 224.370 um (1.400), 53.9% at floorplan, 62.2% of the core after routing | run r13 (scripts/utilization.tcl) |
-| Signal layers | M1 to M7 | M2 to M7 (3,321 um on M7, none above); routing check: no violation, open or short | run r13, sign-off |
-| Static IR drop per rail | <= 3% | not measured on r13: the IR check could not count 280 input delay cells without supply nets; 0.90% VDD, 0.91% VSS in run r5 (estimate) | runs r13, r5, sign-off |
-| Planned size | 200,000 cells (locked plan 400,000; size allows 1.5 times) | 198,070 synthesized, size passes | run r8's netlist, commit f3d719d |
-| Port registers near their mean | within 45.2 ps at SS | 23.1 ps at SS, 0 of 431 port registers over (sign-off, before the ECO); -23.1 to +17.5 ps on the recovered layout (scripts/clock_report.tcl) | run r13 |
+| SLVT share of cells | <= 32% | 2.6% of the recovered design (7.2% before the recovery) | run r15 (scripts/vt_census.tcl, recover.tcl) |
+| RVT share after recovery | >= 30% | 88.4% of the recovered design (69.9% before); leakage at TT 1.353 -> 1.177 mW, at SS 3.703 -> 2.408 mW (estimates) | run r15 (scripts/vt_census.tcl, recover.tcl) |
+| Outline | 1.4:1, 54% at floorplan | die 314.118 x 224.370 um (1.400), 54.3% at floorplan, 63.1% of the core after routing | run r15 (scripts/utilization.tcl) |
+| Signal layers | M1 to M7 | M2 to M7 (2,513 um on M7, none above); routing check: no violation, open or short | run r15, sign-off |
+| Static IR drop per rail | <= 3% | 0.90% on VDD, 0.91% on VSS (estimate) | run r15, sign-off |
+| Planned size | 200,000 cells (locked plan 400,000; size allows 1.5 times) | 199,152 synthesized, size passes | run r15, sign-off |
+| Port registers near their mean | within 45.2 ps at SS | 19.4 ps at SS, 0 of 431 port registers over | run r15, sign-off |
+| Clock slew | <= 60 ps at TT | 99.5 ps on 1 of 32,401 pins (open) | run r15, sign-off |
+| Data slew | <= 320 ps | 312.7 ps worst, 0 pins over | run r15, sign-off |
 
 ## Closed and open
 
@@ -164,19 +151,20 @@ Closed:
   the floorplan check (54.3% at floorplan).
 * The three bench cases of the RTL repair fail on RTL a2d62f8 and pass on
   the repaired RTL (runs/r15.rst section 2).
-* On run r13's layout, in the whole sign-off run (runs/r13.rst section
-  4): lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-  structure, crossings, placement, macros, routing (no violation, open
-  or short), DRC (its 148 sampled windows), LVS, power (162.8 mW at TT on
-  the workload, estimate), parasitics, corners, sdc, constrained,
-  exceptions and goals; hold in both modes at every corner and port
-  skew (23.1 ps at SS).
-* On the recovered layout of run r13: the Vt census (SLVT 2.6%, RVT
-  88.3%), utilization (53.9% at floorplan, 62.2% of the core after
-  routing), the clock report (port registers -23.1 to +17.5 ps around
-  their mean at SS), the scan shift simulation through all 16 chains (no
-  mismatch) and the hand-off views, written and checked by `make views`;
-  the view check was seen failing on a copy whose LEF lacks a pin.
+* On run r15's recovered layout, in the whole sign-off run (runs/r15.rst
+  section 8): lock, design, bench, coverage, mutants, gatesim, size,
+  equiv, rtl, structure, crossings, grid, placement, macros, routing (no
+  violation, open or short), DRC (its sampled windows), LVS, power
+  (161.7 mW at TT on the workload, estimate), IR (0.90% and 0.91%,
+  estimate), electrical (no data pin over its slew or capacitance
+  limit), parasitics, corners, sdc, constrained, exceptions and goals;
+  hold in both modes at every corner and port skew (19.4 ps at SS).
+* On the same layout: the Vt census (SLVT 2.6%, RVT 88.4%), utilization
+  (54.3% at floorplan, 63.1% of the core after routing), the clock report
+  (port registers -22.6 to +12.5 ps around their mean at SS), the scan
+  shift simulation through all 16 chains, the four-state reset
+  simulation, the mutant equivalence proof and the hand-off views,
+  written and checked by `make views` (OWN-CHECKS PASS).
 * `signoff run --only lock,size` on run r8's synthesized netlist:
   198,070 cells against the locked plan of 400,000.
 * `signoff run --only rtl` on run r7's first routed database with the
@@ -201,32 +189,24 @@ Closed:
 
 Open:
 
-* Slew: five clock pins up to 79.9 ps at TT (limit 60 ps), on two tree
-  nets whose BUFx12 drivers a faster Vt did not help, and 26 data pins
-  up to 337.4 ps at SS (limit 320 ps), on a net of 72 loads behind an
-  SLVT BUFx24. On the routed layout both need buffers and so a router
-  pass over the whole block (ECO_BUFFERS=1), which has not been run.
-  Their causes lie before routing (runs/r14.rst section 5): the clock
-  gates' flops were grouped by count alone, so one leaf spanned 72.8 x
-  66.4 um, and the 72 loads hang from one end of their cluster, a slew
-  that the flow's repair at 20% did not mend. Run r15 carries both fixes
-  (copies within 30 um, slew repair 30% under the limit, which left the
-  worst estimated slew 24.7% under it at global routing) and has not yet
-  reached sign-off.
-* Grid and IR drop: the 280 input delay cells of run r13's layout have
-  no supply nets (560 pins), because global_connect skips dont_touch
-  cells, so IR could not be counted, on the flow's layout and on the
-  recovered one. Commit 76b1a24 connects them in the flow, and the ECO
-  connects them on older databases (seen in a trial on the recovered
-  database). Runs r14 and r15 have the fix in the flow and have not
-  reached sign-off.
-* Run r15, the repaired RTL through the flow, the ECO, the recovery, the
-  whole sign-off run and the views. Its global routing reads -35.5 ps of
-  setup on in_data registers in the flow's report, for the ECO's swaps.
-* A whole sign-off run on a recovered layout, and release 1.0.
+* Setup: one filter path (u_filter.g_square[5].square_in[23]) misses by
+  1.96 ps at SS on SLVT cells, so the ECO's Vt swaps have nothing left on
+  it. A resize or buffer needs a router pass over the whole block
+  (ECO_BUFFERS=1), which has not been run.
+* Clock slew: one pin reads 99.5 ps at TT (limit 60 ps), behind the upper
+  tree net clknet_2_3_0_clk_regs, a BUFx8 that the tree builder placed;
+  an SLVT driver still gave 108.7 ps at SS in the ECO. It needs a buffer
+  and the same router pass. Run r13's misses (5 clock pins up to 79.9 ps
+  and 26 data pins up to 337.4 ps) are gone in run r15.
+* Release 1.0, which `signoff run --release` allows only with nothing
+  pending.
+* The status queue needs 13 entries, not 25 (design review DR-22); 12
+  entries of 49 bits never fill. The change waits for the next run.
+* Only case pace3 exercises the bench's ingress pace check, and the bench
+  cannot see posted-write stalls.
 * The padding against the first router pass's markers (commit 6f0580e)
-  did not lower them (runs r11 to r13); the route still ends with none,
-  after eight passes.
+  did not lower them (runs r11 to r15); the route still ends with none,
+  after six passes in run r15.
 * The clock gates' enables: copying the gates costs up to 617 ps on
   their enables before repair (run r9), and 962.3 ps with the copies by
   span (run r15), which setup repair takes back.
