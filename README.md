@@ -102,7 +102,7 @@ RTL a2d62f8 (runs/r15.rst section 2):
 | Fault of RTL a2d62f8 | Repair | Case |
 |---|---|---|
 | in_ready toggled every cycle, so a source paced at one pilot every 3 cycles took 4.00 cycles a pilot | in_valid reaches the in_ready register through a few gates, and in_ready stays high until a transfer (interface sections 2 and 5) | pace3: bursts of 1,200 cycles |
-| a fifth status in flight waited for a free entry of a 4-entry queue, and held pilots up to 90 cycles | a 25-entry queue, the most statuses the pipeline can carry (interface section 4.3, spec section 4) | statuses: pilots at most 56 cycles, statuses 58 |
+| a fifth status in flight waited for a free entry of a 4-entry queue, and held pilots up to 90 cycles | a 25-entry queue, at least as many statuses as can be in flight (13 by design review DR-22; interface section 4.3, spec section 4) | statuses: pilots at most 56 cycles, statuses 58 |
 | assertions fired in shift mode and until the next reset | every module's assertions are off from scan_en high until a reset has acted | shift: 9 shift events |
 
 The repair adds 1,225 flip-flops and is taken through a new run from
