@@ -179,12 +179,12 @@ shortest full reset.
    E+2 to L+2   the pipeline, skid buffers, configuration and flags are
                 reset, and pilots in flight are discarded
    L+3          the logic runs again, with in_ready still low
-   L+4          in_ready may rise, and the first ingress beat can be
-                transferred at L+5
+   L+4          in_ready rises, and a waiting beat is transferred at L+5
    ============ =============================================================
 
-The SRAM contents, out_data and out_tag are not reset. The reset input
-misses hold at sign-off (section 7).
+At power-up in_ready and out_valid are unknown until edge E, so neither
+neighbour may transfer a beat at or before edge E. The SRAM contents,
+out_data and out_tag are not reset.
 
 4.2 Scan
 --------

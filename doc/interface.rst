@@ -188,7 +188,8 @@ stream order with the pilots.
    104:96   id_int2
    113:112  n_int
    118:116  state_valid stored state valid for cells 0 to 2 after the symbol
-                        (configuration status: the current flags)
+                        (configuration status: the flags after the beats
+                        ahead of it in stream order)
    ======== =========== =====================================================
 
 All other bits are zero. A configuration status carries the header fields
@@ -204,17 +205,23 @@ any number and spacing of configuration beats.
 ==============
 
 in_ready and out_valid come straight from flip-flops, so in_ready is a
-registered grant. A beat offered while in_ready is low is not taken, and the
-source must hold it. in_ready is low in the cycle after every transfer, so
-the block takes at most one ingress beat every two cycles. Otherwise
-in_ready is high whenever the block can take the next beat, and it stays
-high until a beat is transferred. A beat first offered at the third edge
-after the previous transfer or later is therefore taken in the cycle in
-which it is offered, except in the cases of the following table. A beat
-offered at the second edge can wait one cycle more while the beat before
-it still waits in the skid for a slot. A source that sends one pilot every
-three cycles thus takes 1,197 cycles for the 400 pilot beats of a burst,
-plus those stalls.
+registered grant. A beat offered while in_ready is low is not taken, and
+the source must hold it. in_ready is low in the cycle after every
+transfer. The block takes at most one ingress beat every two cycles, and
+fewer while it emits more than one token for a beat (a second pilot, the
+pending pilots of a close, or a status packet), while a posted memory
+write waits for its memory, or while it waits for the pipeline to drain
+ahead of a header (section 6.2). Otherwise in_ready is high whenever the
+block can take the next beat, and it stays high until a beat is
+transferred.
+
+A beat first offered at the third edge after the previous transfer or
+later is therefore taken in the cycle in which it is offered, and one
+offered at the first or second edge is taken at the second or third,
+except in the cases of the following table. The third edge applies while
+the beat before it still waits in the skid for a slot. A source that
+sends one pilot every three cycles thus takes 1,197 cycles for the 400
+pilot beats of a burst, plus those stalls.
 
 .. table:: Ingress stalls
 
@@ -265,10 +272,11 @@ transfer of the beat that closed the symbol.
 6.2 Symbols
 -----------
 
-A header opens a symbol. It is accepted only after every pilot and status
-packet of the previous symbol has left the pipeline and every posted memory
-write has completed, so in_ready stays low while the pipeline drains.
-Accepting the header applies the pending configuration.
+A header opens a symbol. A header is transferred like any other beat and
+then held until every pilot and status packet of the previous symbol has
+left the pipeline and every posted memory write has completed. in_ready
+stays low meanwhile. Accepting the header applies the pending
+configuration.
 
 A symbol closes at its 400th pilot beat. It is error-free when the 400th
 pilot beat, and only it, has the last flag. It closes with an error:
@@ -292,7 +300,8 @@ last flag of a header, configuration or reserved beat is ignored.
 
 After reset and after each symbol closes, pilot beats are dropped until a
 header is accepted. Dropped pilots, and beats of the reserved type, are
-counted and reported in the next status packet, after which the count
+counted and reported in the first status packet whose trigger (a close or
+a configuration beat) follows them in stream order, after which the count
 restarts from zero.
 
 6.4 Previous-symbol tones
@@ -345,14 +354,16 @@ one cycle, which is the shortest that has full effect).
                          the configuration and the flags is reset, and every
                          pilot in flight is discarded
    L+3                   the logic runs again, in_ready still low
-   L+4                   in_ready may rise
+   L+4                   in_ready rises, and a waiting beat is transferred
+                         at L+5
    ===================== ====================================================
 
 A beat transferred at edge E on either stream is a normal transfer. An
-ingress beat transferred at E is discarded by the reset. in_ready and
-out_valid stay low from edge E to edge L+3, so no transfer happens while
-the logic is in reset. The first ingress beat can be transferred at edge
-L+5. After reset pilot beats are dropped until a header arrives. The SRAM
+ingress beat transferred at E is discarded by the reset. At power-up
+in_ready and out_valid are unknown until edge E, so neither neighbour may
+transfer a beat at or before edge E. in_ready and out_valid stay low from
+edge E to edge L+3, so no transfer happens while the logic is in reset.
+After reset pilot beats are dropped until a header arrives. The SRAM
 contents are not cleared, but the tone and state-valid flags are.
 
 out_data and out_tag are not reset. They hold a beat only while out_valid
