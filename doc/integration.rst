@@ -17,13 +17,13 @@ west and sends the cleaned serving pilots with the serving channel
 estimate on a 256-bit egress stream to the east (the interface
 specification, sections 3 and 4). The chip contains four instances.
 
-The block is not signed off. The layout of record is that of run r13
-(flow of commit 137fd3d, routed with no router marker), with the ECO's
-Vt swaps and the leakage recovery of commit 042a80c. Its whole sign-off
-run (configuration of commit 4a2fed8) was made on the flow's database
-before the ECO, which has the same wires. Every figure below that comes
-from a run will change with the final layout. The open items are listed
-in section 7.
+The block is not signed off. The layout of record is that of run r15:
+the RTL of commit df6bb55 on the flow of commit fd8bb1d, routed with no
+router marker, with the ECO's Vt swaps and the leakage recovery. Its
+whole sign-off run on the recovered layout (configuration of commit
+b311a5a) ends in SIGNOFF OPEN with one setup endpoint and one clock pin
+open. Every figure below that comes from a run will change with the
+final layout. The open items are listed in section 7.
 
 2 Outline and pins
 ==================
@@ -33,7 +33,7 @@ in section 7.
 
 The outline below was sized from run r3's synthesis of the frozen RTL
 a2d62f8 (the block specification, section 7, recorded by commit 1500972).
-The layout of run r5 has this outline.
+Every later RTL keeps it, and the layout of run r15 has it.
 
 .. table:: Outline
 
@@ -41,12 +41,12 @@ The layout of run r5 has this outline.
    Item                  Value
    ===================== =================================================
    die                   314.118 x 224.370 um (1.400:1), origin at 0, 0
-   die area              70,478.7 um2 (run r5, commit eeb338e)
+   die area              70,478.7 um2 (run r15)
    core                  310.338 x 221.670 um (821 rows, 5,747 sites),
                          68,792.6 um2
    core offset           1.890 um from the west and east die edges, 1.350 um
                          from the south and north edges
-   utilization           53.9% at floorplan, 62.7% in the layout of run r5
+   utilization           54.3% at floorplan, 63.1% in the layout of run r15
    ===================== =================================================
 
 2.2 Pins
@@ -143,7 +143,9 @@ the clock propagated. Their setup, hold and clock-to-output arcs are
 referred to the clk pin and include the tree's insertion delay, which the
 timing model also carries as clock tree path arcs on clk. The figures
 below come from the clock report (scripts/clock_report.tcl) on run r13's
-recovered layout, with its extracted parasitics.
+recovered layout, with its extracted parasitics. On run r15's recovered
+layout the same report placed the 431 port registers -22.6 to +12.5 ps
+around their mean at SS. Its other figures were not recorded.
 
 .. table:: Clock insertion delay, run r13
 
@@ -206,9 +208,11 @@ the first cycle with scan_en high until that reset has acted.
    Item               Value
    ================== ======================================================
    chains             16
-   flops              31,438 (run r7)
-   chain length       1,964 and 1,965 flops (run r5's routed netlist, commit
-                      774ec3e, and run r7, flow of commit 52d1105)
+   flops              31,438 in the RTL of commit a2d62f8 (run r7), 1,225
+                      more in the RTL of commit df6bb55
+   chain length       1,964 and 1,965 flops for RTL a2d62f8 (run r5's
+                      routed netlist, commit 774ec3e, and run r7, flow of
+                      commit 52d1105)
    order              by clock net, each group walked in 10 um columns,
                       nearest group next (flow of commit 52d1105 on)
    chain ends         a register that drives an output port, one of 16
@@ -218,8 +222,8 @@ the first cycle with scan_en high until that reset has acted.
    ================== ======================================================
 
 Chain order, end registers and lengths of the final layout will come from
-its netlist. No chain length with the current chain ends has been
-recorded.
+its netlist. The scan shift simulation passed through all 16 chains of
+run r15's recovered layout, but its chain lengths were not recorded.
 
 5 Power
 =======
@@ -258,20 +262,18 @@ for each SRAM (the block specification, section 7). This limit is the
 share of the chip's budget that each instance takes. The chip's drop
 budget itself is not given in the block's documents. The figures below
 are sign-off's, with the bench's workload activity on the final netlist
-and each rail fed at its supply pins. The power is that of run r13's
-layout before the ECO. Its IR check could not run, because 280 input
-delay cells had no supply nets, so the drop is still run r5's (commit
-eeb338e). All three are estimates, because the SRAMs have only a
-typical view (section 6.3).
+and each rail fed at its supply pins, on run r15's recovered layout. All
+three are estimates, because the SRAMs have only a typical view (section
+6.3).
 
-.. table:: Power and IR drop, runs r13 and r5
+.. table:: Power and IR drop, run r15
 
    ====================== ================================ ===================
    Figure                 Value                            Note
    ====================== ================================ ===================
-   power at the workload  162.8 mW at TT, run r13          estimate
-   static drop, VDD       0.90%, run r5                    estimate
-   static drop, VSS       0.91%, run r5                    estimate
+   power at the workload  161.7 mW at TT                   estimate
+   static drop, VDD       0.90%                            estimate
+   static drop, VSS       0.91%                            estimate
    ====================== ================================ ===================
 
 6 Hand-off views
@@ -292,8 +294,8 @@ slower Vt of the same footprint, within the ECO's margins, and moves no
 cell. ``make`` finally writes the views from the recovered database and
 checks them against it (``make views``). ``make signoff`` runs all of
 these stages, the whole sign-off run and the project's checks on the
-recovered layout. In run r13 the ECO made 22 swaps and the recovery
-raised RVT from 69.6% to 88.3% of the cells (runs/r13.rst).
+recovered layout. In run r15 the ECO made 11 swaps and the recovery
+raised RVT from 69.9% to 88.4% of the cells (runs/r15.rst).
 
 6.2 Views
 ---------
@@ -331,9 +333,9 @@ clock port's driver to every arc. The views are listed below.
    ============ ======== ====================================================
 
 scan_en is held by case analysis in func and has no arcs in the Liberty
-views. No view of a final layout exists. The views of run r5 were written
-and checked (Run r6: ECO on the routed database, section 5) and were lost
-with its databases. The shift-mode SDC was not yet among them.
+views. No view of a final layout exists. The views of run r15's recovered
+layout were written and checked by ``make views`` and were lost with its
+databases. ``make signoff`` writes them again.
 
 6.3 Estimates
 -------------
@@ -360,29 +362,23 @@ and are estimates.
 7 Open items
 ============
 
-The whole sign-off run on run r13's layout before the ECO (configuration
-of commit 4a2fed8) ends in SIGNOFF FAIL with 21 checks passed. Routing,
-DRC, LVS, hold and port skew pass. On the recovered layout, sign-off's
-timing checks pass setup (+3.1 ps at SS) and hold in both modes at every
-corner. The open items below are those
-pending in the sign-off configuration and in the block overview.
+The whole sign-off run on run r15's recovered layout (configuration of
+commit b311a5a) ends in SIGNOFF OPEN with 26 checks passed, among them
+routing, DRC, LVS, grid, IR, electrical and port skew. The open items
+below are those pending in the sign-off configuration and in the block
+overview.
 
 .. table:: Open items
 
    ========== ================================================================
    Item       State
    ========== ================================================================
-   data slew  23 pins over the 320 ps limit on the recovered layout, worst
-              331.6 ps, on a net of 72 loads behind an SLVT BUFx24
-   clock slew 5 of 31,438 clock pins over the 60 ps limit at TT, worst
-              79.9 ps
-   grid, IR   280 input delay cells without supply nets in run r13's
-              database, connected in the flow since commit 76b1a24, not
-              yet through sign-off
-   sign-off   no whole run on the recovered layout yet
-   views      section 6.2
+   setup      one filter path 1.96 ps short at SS, on SLVT cells
+   clock slew 1 of 32,401 clock pins over the 60 ps limit at TT, 99.5 ps,
+              behind an upper tree BUFx8
+   release    not made, since two items are open
    ========== ================================================================
 
-Hold passes at every corner in both modes (+6.5 ps at FF on run r13's
-recovered layout), so
-the top can count on the 0 ps minimum input delay of section 3.2.
+Hold passes at every corner in both modes (+1.9 ps at FF on run r15's
+recovered layout), so the top can count on the 0 ps minimum input delay
+of section 3.2.

@@ -23,9 +23,9 @@ placement and passed in 1,318 s.
 The run has three changes against run r13.
 
 * RTL (commit df6bb55). The ingress grant keeps in_ready high until a
-  transfer, with in_valid through one gate to the in_ready register, so
-  that a source paced at one pilot every three cycles runs at its own
-  rate. The egress status queue has 25 entries, the most that the
+  transfer, with in_valid through a few gates to the in_ready register,
+  so that a source paced at one pilot every three cycles runs at its own
+  rate. The egress status queue has 25 entries, at least as many as the
   pipeline can carry, so the window never holds a status back. The
   RTL's assertions are off from scan_en high until a reset has acted.
   The outline of the frozen RTL is kept (CORE_ROWS, CORE_SITES).
