@@ -301,7 +301,11 @@ The block takes at most one beat every 2 cycles, and the header of each
 symbol waits for the pipeline to drain. The workload run measures 2.12
 cycles per pilot beat (``FIGURE pilot_interval_cycles``) with the source
 always valid. A source paced at the FFT engine's one pilot every 3 cycles is
-taken at its own rate, apart from the stalls of interface section 5.
+taken at its own rate, apart from the stalls of interface section 5. The
+pace3 run offers its beats at that rate and takes bursts of 400 pilot beats
+in 1,200 cycles, and in 1,206 and 1,210 cycles with one and two
+configuration beats inside. That is at least 6 cycles inside the source's
+1,197 cycles plus those stalls (``FIGURE burst_slack_cycles``).
 
 5 Memories
 ==========

@@ -334,6 +334,11 @@ the header, which enables two interferers and changes interferer 1's cell
 ID. The third symbol closes with its last pilot beat at gap 4, followed by a
 configuration beat at gap 2 that only raises the loading floor, so the
 fourth symbol still uses the third one's tones.
+
+The bench holds the first, second and fourth bursts to the source's own
+pace, 1,197 cycles for 400 pilot beats, plus the ingress stalls of each
+configuration beat and of tones 2 and 199 inside them. The third burst
+ends at gap 4 and is not held to it.
 """)
     air = Air(1103, [(SERVING, 0.0), (NEAR, -5.0), (FAR, -9.0), (OTHER, -6.0)])
     case.config((SERVING, NEAR, FAR), 0, 1, 2, 2)

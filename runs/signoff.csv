@@ -1,4 +1,5 @@
 name,figure,value
+crsic,bench_burst_slack_cycles,402
 crsic,bench_latency_cycles,55
 crsic,bench_pilot_interval_cycles,2.12
 crsic,cell_area_um2,33997.2

@@ -114,3 +114,12 @@ reason = "out_tag bits 15:14 are zero, and the beat type is 0 or 1, so bit 1 is 
 what   = "unread_input"
 names  = ["in_tag[3]", "in_tag[4]", "in_tag[5]", "in_tag[6]", "in_tag[7]"]
 reason = "reserved in_tag bits, ignored by the block (interface 3.1)"
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# A burst offered at the FFT engine's pace closes within the source's own
+# spacing plus the ingress stalls of interface section 5 (bench section 4.2).
+[[goal]]
+figure = "bench_min_burst_slack_cycles"
+min    = 0

@@ -23,7 +23,10 @@ module crsic_tb;
     localparam int  DETAIL_LIMIT   = 5;
     localparam int  ABORT_LIMIT    = 20;
     localparam int  PACE_OFFER     = 3;
+    localparam int  TAKE_EDGES     = 3;
     localparam int  HOLD_EDGES     = 6;
+    localparam int  BURST_GAP      = 2;
+    localparam int  MAX_BURSTS     = MAX_RECORDS / 3;
     localparam int  DRAIN_SLACK    = 16;
     localparam int  SHIFT_TO_RESET = 2;
 
@@ -88,6 +91,14 @@ module crsic_tb;
     int           exp_symbol_pilots [0:MAX_RECORDS-1];
     int           in_edge [0:MAX_RECORDS-1];
     int           beat_class [0:MAX_RECORDS-1];
+    int           close_burst [0:MAX_RECORDS-1];
+
+    int           burst_first  [0:MAX_BURSTS-1];
+    int           burst_limit  [0:MAX_BURSTS-1];
+    int           burst_pilots [0:MAX_BURSTS-1];
+    int           burst_symbol [0:MAX_BURSTS-1];
+    logic [10:0]  burst_header [0:MAX_BURSTS-1];
+    bit           burst_done   [0:MAX_BURSTS-1];
 
     int           in_records   = 0;
     int           in_beats     = 0;
@@ -131,6 +142,12 @@ module crsic_tb;
     int           worst_wait       = 0;
     int           slow_beats       = 0;
 
+    int           bursts_listed    = 0;
+    int           bursts_checked   = 0;
+    int           worst_span       = 0;
+    int           worst_span_limit = 0;
+    int           least_slack      = 0;
+
     int           in_count         = 0;
     int           out_count        = 0;
     int           exp_ptr          = 0;
@@ -161,13 +178,14 @@ module crsic_tb;
     // -----------------------------------------------------------------------
     // Reporting
     // -----------------------------------------------------------------------
-    task automatic fail(input string text);
+    task automatic fail(input string text, input bit always_print = 1'b0);
         errors++;
-        if (printed < PRINT_LIMIT)
+        if (always_print || printed < PRINT_LIMIT)
             $display("[edge %0d] FAIL %s", cycle, text);
         else if (printed == PRINT_LIMIT)
             $display("[edge %0d] further failures are counted, not printed", cycle);
-        printed++;
+        if (!always_print)
+            printed++;
     endtask
 
     function automatic string signed_pair(input logic [31:0] word);
@@ -370,6 +388,13 @@ module crsic_tb;
             $display("summary: %0.2f cycles per pilot beat at full rate, limit %0.1f", interval, INTERVAL_LIMIT);
         end
 
+        // bursts at the source's pace
+        for (int n = 0; n < bursts_listed; n++)
+            if (!burst_done[n])
+                fail($sformatf("burst of symbol %0d (%0d,%0d) not measured to its close: %0d pilot beats, limit %0d edges",
+                               burst_symbol[n], burst_header[n][4:0], burst_header[n][10:8],
+                               burst_pilots[n], burst_limit[n]), 1'b1);
+
         $display("summary: case %s, ready %s, seed %0d, period %0.3f ns, %0d edges",
                  case_name, ready_name, seed, period_ns, cycle);
         $display("summary: ingress %0d of %0d beats, egress %0d beats (%0d pilots, %0d status), %0d of %0d expected",
@@ -380,6 +405,11 @@ module crsic_tb;
             $display("summary: %0d shifts, %0d egress transfers ignored in them", shifts_seen, ignored_beats);
         $display("summary: %0d ingress beats paced after 2 idle cycles or more, worst wait %0d cycles, %0d above their limit",
                  paced_beats, worst_wait, slow_beats);
+        if (bursts_checked > 0)
+            $display("summary: %0d of %0d bursts checked at the source's pace, worst %0d edges against a limit of %0d, least slack %0d edges",
+                     bursts_checked, bursts_listed, worst_span, worst_span_limit, least_slack);
+        else
+            $display("summary: %0d of %0d bursts checked at the source's pace", bursts_checked, bursts_listed);
         $display("summary: %0d edges with out_valid high and out_ready low", stall_edges);
         $display("summary: %0d mismatching beats, worst latency %0d cycles over %0d pilots (mean %0.2f), %0d above %0d",
                  mismatches, worst_latency, latency_count,
@@ -391,6 +421,8 @@ module crsic_tb;
             $display("FIGURE latency_cycles %0d", worst_latency);
             $display("FIGURE pilot_interval_cycles %0.2f", interval);
         end
+        if (bursts_checked > 0)
+            $display("FIGURE burst_slack_cycles %0d", least_slack);
         if (errors == 0)
             $display("BENCH PASS");
         else
@@ -413,6 +445,13 @@ module crsic_tb;
     // -----------------------------------------------------------------------
     // Case loading
     // -----------------------------------------------------------------------
+    // latest transfer of a beat, in edges after the previous transfer
+    function automatic int beat_limit(input int previous, input int offer);
+        int latest;
+        latest = (previous == BEAT_CONFIG || previous == BEAT_DOUBLE) ? HOLD_EDGES : TAKE_EDGES;
+        return (offer > latest) ? offer : latest;
+    endfunction
+
     task automatic load_case();
         string in_path;
         string exp_path;
@@ -424,6 +463,12 @@ module crsic_tb;
         bit    closing;
         int    burst;
         bit    held;
+        int    symbols;
+        logic [10:0] header;
+        bit    burst_open;
+        bit    burst_paced;
+        int    burst_start;
+        int    burst_edges;
         logic [151:0] entry;
         logic [295:0] record;
 
@@ -453,6 +498,7 @@ module crsic_tb;
             exp_symbol_pilots[i] = -1;
             in_edge[i] = 0;
             beat_class[i] = BEAT_OTHER;
+            close_burst[i] = -1;
         end
 
         // $readmemh stops the simulation on a missing file, so test first
@@ -477,6 +523,13 @@ module crsic_tb;
         in_symbol = 1'b0;
         burst     = 0;
         held      = 1'b0;
+        symbols   = 0;
+        header    = '0;
+
+        burst_open  = 1'b0;
+        burst_paced = 1'b0;
+        burst_start = 0;
+        burst_edges = 0;
         in_records = 0;
         while (in_records < MAX_RECORDS && in_mem[in_records][151:144] != 8'd2) begin
             entry = in_mem[in_records];
@@ -486,6 +539,13 @@ module crsic_tb;
                     if (held)
                         budget += HOLD_EDGES - 2;
                     held = 1'b0;
+
+                    // limit of each beat inside a burst
+                    if (burst_open) begin
+                        burst_edges += beat_limit(beat_class[in_beats - 1], int'(entry[143:136]) + 1);
+                        burst_paced &= int'(entry[143:136]) <= BURST_GAP;
+                    end
+
                     case (entry[129:128])
                         2'd0: begin
                             if (!in_symbol) begin
@@ -502,6 +562,26 @@ module crsic_tb;
                                 else
                                     beat_class[in_beats] = BEAT_PLAIN;
                                 held = burst / 2 == 2 || burst / 2 == 199;
+
+                                // burst at the source's pace
+                                if (burst == 0) begin
+                                    burst_open  = !closing;
+                                    burst_paced = ready_mode == READY_ALWAYS;
+                                    burst_start = in_beats;
+                                    burst_edges = 0;
+                                end else if (closing) begin
+                                    if (burst_paced) begin
+                                        burst_first[bursts_listed]  = burst_start;
+                                        burst_limit[bursts_listed]  = burst_edges;
+                                        burst_pilots[bursts_listed] = burst + 1;
+                                        burst_symbol[bursts_listed] = symbols;
+                                        burst_header[bursts_listed] = header;
+                                        burst_done[bursts_listed]   = 1'b0;
+                                        close_burst[in_beats]       = bursts_listed;
+                                        bursts_listed++;
+                                    end
+                                    burst_open = 1'b0;
+                                end
                                 burst++;
                                 in_symbol = !closing;
                             end
@@ -509,8 +589,11 @@ module crsic_tb;
                         2'd1: begin
                             beat_class[in_beats] = BEAT_HEADER;
                             budget += LATENCY_LIMIT + DRAIN_SLACK;
-                            in_symbol = 1'b1;
-                            burst     = 0;
+                            in_symbol  = 1'b1;
+                            burst      = 0;
+                            header     = entry[10:0];
+                            burst_open = 1'b0;
+                            symbols++;
                         end
                         2'd2: beat_class[in_beats] = BEAT_CONFIG;
                         default: ;
@@ -523,7 +606,8 @@ module crsic_tb;
                     if (entry[143:136] == 8'd0 && entry[151:144] == 8'd1)
                         fail($sformatf("in.hex record %0d: reset of 0 cycles", in_records));
                     budget += int'(entry[143:136]) + 6;
-                    in_symbol = 1'b0;
+                    in_symbol  = 1'b0;
+                    burst_open = 1'b0;
                 end
                 8'd4: begin
                     in_resets++;
@@ -532,7 +616,8 @@ module crsic_tb;
                         fail($sformatf("in.hex record %0d: shift record %h", in_records, entry));
                     gaps   += int'(entry[7:0]) + int'(entry[15:8]) + int'(entry[31:16]);
                     budget += int'(entry[143:136]) + int'(entry[7:0]) + int'(entry[15:8]) + int'(entry[31:16]) + 9;
-                    in_symbol = 1'b0;
+                    in_symbol  = 1'b0;
+                    burst_open = 1'b0;
                 end
                 default: begin
                     fail($sformatf("in.hex record %0d: ctl %h", in_records, entry[151:144]));
@@ -884,6 +969,34 @@ module crsic_tb;
         end
     endtask
 
+    // burst closed by the beat just transferred
+    task automatic check_burst(input int index);
+        int span;
+        int slack;
+
+        span  = cycle - in_edge[burst_first[index]];
+        slack = burst_limit[index] - span;
+        burst_done[index] = 1'b1;
+        bursts_checked++;
+        if (span > worst_span) begin
+            worst_span       = span;
+            worst_span_limit = burst_limit[index];
+        end
+        if (bursts_checked == 1 || slack < least_slack)
+            least_slack = slack;
+
+        // Burst results are printed past the print limit, because a flood of
+        // per-beat pace failures would otherwise hide them.
+        if (span > burst_limit[index])
+            fail($sformatf("burst of symbol %0d (%0d,%0d): %0d pilot beats took %0d edges from the first transfer to the close, limit %0d at the source's pace",
+                           burst_symbol[index], burst_header[index][4:0], burst_header[index][10:8],
+                           burst_pilots[index], span, burst_limit[index]), 1'b1);
+        else
+            $display("[edge %0d] burst of symbol %0d (%0d,%0d): %0d pilot beats in %0d edges, limit %0d",
+                     cycle, burst_symbol[index], burst_header[index][4:0], burst_header[index][10:8],
+                     burst_pilots[index], span, burst_limit[index]);
+    endtask
+
     // reset in mid-run: the rest of the segment may be cut
     task automatic reset_boundary();
         int skipped;
@@ -979,8 +1092,11 @@ module crsic_tb;
                 end
                 if (sampled_in_valid && sampled_in_ready === 1'b1) begin
                     check_pace();
-                    if (in_count < MAX_RECORDS)
+                    if (in_count < MAX_RECORDS) begin
                         in_edge[in_count] = cycle;
+                        if (close_burst[in_count] >= 0)
+                            check_burst(close_burst[in_count]);
+                    end
                     in_count++;
                     offer_open     = 1'b0;
                     last_in_edge   = cycle;
