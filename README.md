@@ -125,8 +125,8 @@ estimates, since the SRAMs have only a typical view.
 | Setup at SS 0.63 V 100 C, 5% OCV | slack >= 0 | -1.96 ps in func at SS, 1 of 67,798 endpoints (filter path, open); TT +94.2, FF +135.5; shift +4,462.6 at SS | run r15, sign-off |
 | Hold at SS and FF | slack >= 0 | +3.9 ps at SS, +3.4 at TT, +1.9 at FF in both modes | run r15, sign-off |
 | Latency, last tone to cleaned pilot | <= 64 cycles | 55 in the workload run; at most 56 for a pilot and 58 for a status over every bench run with out_ready high | bench, repaired RTL (sign-off run of r15) |
+| Pilot interval at the FFT engine's pace | one pilot every 3 cycles taken: a burst of 400 pilot beats closes within the source's 1,197 cycles plus the ingress stalls of interface section 5 | bursts of 1,200, 1,206 and 1,210 cycles against limits of 1,206, 1,212 and 1,218 (no, one and two configuration beats inside), least slack 6 cycles; 1,600 and 1,604 cycles on RTL a2d62f8 | bench case pace3, commit 394e30d, repaired RTL |
 | Pilot interval, source always valid | <= 3 cycles | 2.12 | bench workload, repaired RTL (sign-off run of r15) |
-| Ingress at the FFT engine's pace | one pilot every 3 cycles taken | a burst of 400 pilots in 1,200 cycles; 1,206 and 1,210 with one and two configuration beats inside it (case pace3) | bench of commit 1a014a2, repaired RTL |
 | SLVT share of cells | <= 32% | 2.6% of the recovered design (7.2% before the recovery) | run r15 (scripts/vt_census.tcl, recover.tcl) |
 | RVT share after recovery | >= 30% | 88.4% of the recovered design (69.9% before); leakage at TT 1.353 -> 1.177 mW, at SS 3.703 -> 2.408 mW (estimates) | run r15 (scripts/vt_census.tcl, recover.tcl) |
 | Outline | 1.4:1, 54% at floorplan | die 314.118 x 224.370 um (1.400), 54.3% at floorplan, 63.1% of the core after routing | run r15 (scripts/utilization.tcl) |
@@ -151,6 +151,13 @@ Closed:
   the floorplan check (54.3% at floorplan).
 * The three bench cases of the RTL repair fail on RTL a2d62f8 and pass on
   the repaired RTL (runs/r15.rst section 2).
+* The bench's burst-rate check (tb/README.rst section 4.2, commit
+  394e30d) holds every burst offered at gap 2 or less to the source's
+  pace plus the ingress stalls. It fails on RTL a2d62f8 in case pace3
+  (1,600 and 1,604 cycles against 1,212 and 1,218) and passes on the
+  repaired RTL in the nine runs that check a burst, with a least slack of
+  6 cycles (`signoff run --only lock,design,bench,coverage,mutants,goals`,
+  goal bench_min_burst_slack_cycles >= 0).
 * On run r15's recovered layout, in the whole sign-off run (runs/r15.rst
   section 8): lock, design, bench, coverage, mutants, gatesim, size,
   equiv, rtl, structure, crossings, grid, placement, macros, routing (no
@@ -202,8 +209,12 @@ Open:
   pending.
 * The status queue needs 13 entries, not 25 (design review DR-22); 12
   entries of 49 bits never fill. The change waits for the next run.
-* Only case pace3 exercises the bench's ingress pace check, and the bench
-  cannot see posted-write stalls.
+* Only case pace3 tests the ingress pace and burst-rate checks closely:
+  at gap 0 or 1 the burst limit allows one beat every three cycles, while
+  the block takes one every two. The burst limit's sixth-edge term is
+  not tested closely: lowered by one edge it still passes every run. The
+  bench cannot see posted-write stalls, so a burst that meets one could
+  fail on a correct block.
 * The padding against the first router pass's markers (commit 6f0580e)
   did not lower them (runs r11 to r15); the route still ends with none,
   after six passes in run r15.
