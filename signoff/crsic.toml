@@ -119,7 +119,8 @@ reason = "reserved in_tag bits, ignored by the block (interface 3.1)"
 # Goals
 # ----------------------------------------------------------------------------
 # A burst offered at the FFT engine's pace closes within the source's own
-# spacing plus the ingress stalls of interface section 5 (bench section 4.2).
+# spacing plus the ingress stalls of interface section 5 (top-level
+# testbench, section 4.2).
 [[goal]]
 figure = "bench_min_burst_slack_cycles"
 min    = 0
