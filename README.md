@@ -266,7 +266,7 @@ placement, which runs without its timing-driven mode and is legalized
 for the early sign-off checks (lock, placement, exceptions, constrained,
 sdc) and the floorplan check (scripts/check_floorplan.py). Continuous
 integration (`.ci/run` in a clean clone, with an empty home folder)
-passed in 38 min 51 s on commit 4ef85cc (on a 2.0 GHz Xeon host), in 26
+passed in 35 min 41 s on commit af5dd8c (on a 2.0 GHz Xeon host), in 26
 min 40 s on commit 053cc01, in 21 min 58 s on commit
 1a014a2 beside a flow run on the same machine, and in 24 min 32 s on
 commit 5b42805 (earlier, with placement
