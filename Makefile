@@ -26,7 +26,8 @@ ORFS_ARGS = -j1 -C $(FLOW_HOME) \
 ORFS = $(MAKE) --no-print-directory $(ORFS_ARGS) NUM_CORES=$(NUM_CORES)
 
 # The detailed router runs alone on the machine, at 14 threads. Its
-# memory follows the clips of a batch, not the threads (flow/config.mk).
+# memory follows the clips of a batch, not the threads (flow/config.mk,
+# section Detailed routing).
 override ROUTE_CORES := 14
 ORFS_ROUTE = $(MAKE) --no-print-directory $(ORFS_ARGS) NUM_CORES=$(ROUTE_CORES)
 
@@ -75,20 +76,13 @@ route finish:
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	$(ORFS_ROUTE) $@
 
-# A route whose stamp is current is kept. A route whose snapshots belong
-# to the current global route goes on from the latest of them
-# (flow/route_setup.tcl writes them, and the grt stamp beside them names
-# their global route). Otherwise it starts afresh.
-.PHONY: route-stage route-resume
+# A route whose stamp is current is kept; otherwise the route stage runs
+# from the global route.
+.PHONY: route-stage
 route-stage:
 	if test -f $(RESULTS)/.stamp_route && test -f $(RESULTS)/5_route.odb; then \
 		echo "route-stage: the route is current"; \
-	elif $(STAGES) snapshot $(RESULTS); then \
-		$(MAKE) --no-print-directory route-resume; \
 	else \
-		rm -rf $(RESULTS)/route_snapshots; \
-		mkdir -p $(RESULTS)/route_snapshots; \
-		cp $(RESULTS)/.stamp_grt $(RESULTS)/route_snapshots/grt_stamp; \
 		$(ORFS_ROUTE) route; \
 	fi
 
@@ -102,14 +96,9 @@ finish-stage:
 		$(ORFS_ROUTE) finish; \
 	fi
 
-route-resume:
-	$(STAGES) snapshot $(RESULTS)
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/route_resume.tcl RUN_LOG_NAME_STEM=5_2_route_resume
-	$(ORFS_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
-
-# Swap for the router's first pass (as root). The check before detailed
-# routing (flow/route_setup.tcl) asks for ROUTE_MEMORY_GB of memory and
-# swap together.
+# Swap for a machine with less memory than the route stage asks for (as
+# root). The check before detailed routing (flow/route_setup.tcl) asks
+# for ROUTE_MEMORY_GB of memory and swap together.
 SWAP_FILE ?= /var/cache/swapfile
 SWAP_GB   ?= 40
 

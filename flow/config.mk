@@ -166,28 +166,36 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOK_DIR)/global_route_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)/final_report.tcl
 
-# The router runs its whole schedule, which takes longer than a session
-# (run r10: 1 h 45 min for the first pass, some 3 h for the second). A
-# route stopped with the session goes on from its last pass's snapshot
-# (route-stage in the Makefile).
+# The platform has no layout of its SRAMs: they stay empty in the GDS, and
+# sign-off treats them as black boxes.
+export GDS_ALLOW_EMPTY  = fakeram_.*
 
-# The router runs alone at 14 threads (ROUTE_CORES in the Makefile). It
-# keeps every clip of a batch (up to 1,024 of the pass's 4,500) until the
-# batch ends, so its memory follows the batch, not the threads: 22 GB at
-# 10% and 40 GB at 20% of the first pass at six, eight and twelve
-# threads, and the same with jemalloc or a fixed glibc mmap threshold
-# (runs r4, r5). The pass peaks at 47.8 GB, so the stage asks for 64 GB
-# of memory and swap together before it starts (route_setup.tcl).
-export PRE_DETAIL_ROUTE_TCL = $(HOOK_DIR)/route_setup.tcl
-export ROUTE_MEMORY_GB      = 64
+# ---------------------------------------------------------------------------
+# Detailed routing
+# ---------------------------------------------------------------------------
+# The router works on clips of global-route cells, each with a 2 um halo
+# of its surroundings, in batches of up to 1,024 clips, and keeps every
+# clip's data until its batch has been written back. Its memory therefore
+# follows the number and the size of a batch's clips, not the threads:
+# the stock schedule's first pass, with clips of 7 by 7 cells, held 22 GB
+# at 10% and 40 GB at 20% at six, eight and twelve threads, the same with
+# jemalloc or a fixed glibc mmap threshold (runs r4, r5), and peaked at
+# 47.8 GB (runs r5, r15), more than a 48 GB machine has. The route stage
+# therefore starts the router with -single_step_dr, which stops after
+# pin access and track assignment, and route_passes.tcl then runs the
+# router's own schedule pass by pass, with clips of ROUTE_FIRST_CLIP
+# cells in the three passes that route every clip. The stage stops before
+# it starts when memory and swap together fall short of ROUTE_MEMORY_GB
+# (route_setup.tcl).
+export DETAILED_ROUTE_ARGS   = -single_step_dr -drc_report_iter_step 5 -verbose 1
+export PRE_DETAIL_ROUTE_TCL  = $(HOOK_DIR)/route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)/route_passes.tcl
+export ROUTE_FIRST_CLIP      = 5
+export ROUTE_MEMORY_GB       = 40
 
 # The platform has no antenna diode (GRT-0246), so repair after detailed
 # routing could only route again, once per round.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# The platform has no layout of its SRAMs: they stay empty in the GDS, and
-# sign-off treats them as black boxes.
-export GDS_ALLOW_EMPTY  = fakeram_.*
 
 # ---------------------------------------------------------------------------
 # ECO on the routed block (eco.tcl)

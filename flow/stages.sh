@@ -6,7 +6,6 @@
 #
 #   flow/stages.sh sync     RESULTS         before the flow: keep what is current
 #   flow/stages.sh stamp    RESULTS STAGE   after a stage has finished
-#   flow/stages.sh snapshot RESULTS         true if the route can go on from a snapshot
 #
 # ORFS decides by file dates, and a new checkout dates every source anew,
 # so it would start again from synthesis. Each finished stage leaves a
@@ -26,7 +25,7 @@ declare -A results=(
   [floorplan]="2_*"
   [place]="3_*"
   [cts]="4_*"
-  [grt]="5_1_* route.guide route_snapshots"
+  [grt]="5_1_* route.guide"
   [route]="5_2_* 5_3_* 5_route.* maze.log"
   [finish]="6_*"
 )
@@ -38,7 +37,7 @@ declare -A inputs=(
   [place]="flow/scan_stitch.tcl flow/pins.tcl flow/place_repair.tcl"
   [cts]="flow/clock_tree.tcl flow/clock_gates.tcl flow/port_clock.tcl flow/clock_repair.tcl flow/sram_clock.tcl flow/hold_cells.tcl flow/cell_padding.tcl"
   [grt]="flow/global_route.tcl flow/global_route_post.tcl flow/port_clock.tcl flow/hold_cells.tcl flow/cell_padding.tcl"
-  [route]="flow/route_setup.tcl"
+  [route]="flow/route_setup.tcl flow/route_passes.tcl"
   [finish]="flow/final_report.tcl"
 )
 
@@ -49,7 +48,7 @@ declare -A sections=(
   [place]="Placement"
   [cts]="Clock tree"
   [grt]="Routing and final report"
-  [route]="Routing and final report"
+  [route]="Detailed routing"
   [finish]="Routing and final report"
 )
 
@@ -136,19 +135,8 @@ stamp() {
   exit 1
 }
 
-# The router's snapshots belong to the global route whose stamp lies
-# beside them. An unfinished route stage is removed by sync, but its
-# snapshots stay with the global route.
-snapshot() {
-  local dir=$1
-  [[ -f $dir/.stamp_grt && -f $dir/route_snapshots/grt_stamp ]] || return 1
-  [[ $(cat "$dir/.stamp_grt") == $(cat "$dir/route_snapshots/grt_stamp") ]] || return 1
-  compgen -G "$dir/route_snapshots/run*/drt_iter*.odb" >/dev/null
-}
-
 case ${1:-} in
   sync)     sync "$2" ;;
   stamp)    stamp "$2" "$3" ;;
-  snapshot) snapshot "$2" ;;
-  *)        echo "usage: $0 sync RESULTS | stamp RESULTS STAGE | snapshot RESULTS" >&2; exit 2 ;;
+  *)        echo "usage: $0 sync RESULTS | stamp RESULTS STAGE" >&2; exit 2 ;;
 esac

@@ -65,9 +65,9 @@ run r5:
   threads, 47.9 GB) left 47,728 markers; the scan flop and seven complex
   gates carried them far above the common cells, and are padded by a site
   on each side since commit 6f0580e (runs/r9.rst).
-* The route stage runs alone at 14 threads, checks memory and swap
-  before it starts, writes a snapshot after each pass and can resume
-  from it; `make` keeps every stage whose inputs' contents are unchanged.
+* The route stage runs alone at 14 threads and checks memory and swap
+  before it starts; `make` keeps every stage whose inputs' contents are
+  unchanged.
 * Sign-off configuration: [[retimed]] lists the 56 register families that
   the rtl check finds without a partner, in place of whole families (rtl
   passes on run r7's routed database, commit 03c69a3).
@@ -207,6 +207,12 @@ Open:
   and 26 data pins up to 337.4 ps) are gone in run r15.
 * Release 1.0, which `signoff run --release` allows only with nothing
   pending.
+* The route stage's pass-by-pass schedule (clips of 5 cells in the first
+  three passes, flow/route_passes.tcl) has not yet routed a whole block:
+  its peak memory, its pass count and its markers are not measured, and
+  `make signoff` has not yet run to its end on a machine without swap.
+  The ECO's router pass (ECO_BUFFERS=1) still runs the stock schedule
+  with clips of 7 cells and needs swap on a 48 GB machine.
 * The status queue needs 13 entries, not 25 (design review DR-22); 12
   entries of 49 bits never fill. The change waits for the next run.
 * Only case pace3 tests the ingress pace and burst-rate checks closely:
@@ -300,33 +306,39 @@ goes on from the first stage that changed.
 ## Host requirements
 
 Detailed routing runs alone at 14 threads and needs the most memory. The
-router keeps each batch of up to 1,024 clips until the batch is written
-back, so its memory does not shrink with fewer threads: the first pass
-peaked at 47.9 GB on run r7's layout (47.8 GB in run r5). The route stage
-stops with a plain message unless memory and swap together reach 64 GB
-(flow/route_setup.tcl, ROUTE_MEMORY_GB). On a 48 GB machine, run `make
-swap` as root first: it adds a 40 GB swap file at /var/cache/swapfile.
-The other stages run at 8 threads and need under 8 GB.
+router works on clips of global-route cells, each with a 2 um halo, in
+batches of up to 1,024 clips, and keeps every clip's data until its
+batch is written back, so its memory follows the number and the size of
+a batch's clips and does not shrink with fewer threads. With the stock
+schedule's clips of 7 by 7 cells, the first pass peaked at 47.9 GB on
+run r7's layout and at 47.8 GB in runs r5 and r15, more than a 48 GB
+machine has: those runs needed swap. The route stage therefore runs the
+router's own schedule pass by pass (flow/route_passes.tcl, started by
+-single_step_dr in DETAILED_ROUTE_ARGS), with clips of 5 by 5 cells
+(ROUTE_FIRST_CLIP) in the first three passes, which route every clip;
+the later passes keep the stock clips and visit only clips with markers.
+It stops with a plain message before it starts unless memory and swap
+together reach ROUTE_MEMORY_GB, 40 GB (flow/route_setup.tcl). The peak
+of this schedule has not yet been measured on a whole route; until it
+is, 40 GB is an estimate from the clips' areas with their halos (0.73 of
+the stock clips' area). `make swap` (as root) adds a 40 GB swap file at
+/var/cache/swapfile for a machine with less memory. The other stages run
+at 8 threads and need under 8 GB.
 
-The router writes the database after each pass that still has markers
-(build/flow/results/.../route_snapshots/runN). `make flow` goes on from
-the last of them after a stop, when it belongs to the current global
-route (`make route-resume`): the wires are kept and the router finds
-their markers again, but its schedule of passes starts anew (the
-installed OpenROAD cannot resume a pass count); this resume has not yet
-been run. In run r12, alone on the machine with 40 GB of swap, the
-first pass took 44 min 46 s and the whole route 3 h 17 min (runs/r12.rst);
-`make flow` from an empty build folder took 4 h 45 min, and 5 h 3 min in
-run r13 with more swap traffic. The ECO of swaps alone took about 2
-minutes in run r13, the recovery with its final report 42 minutes, the
-whole sign-off run 1 h 1 min at 10 cores and the views 12 minutes, so
-`make signoff` from a clean checkout comes to about seven hours (run
-r5's sign-off run took 2 h 41 min, most of it in a routing check that
-had markers to confirm).
+A route stopped part way starts again from the global route: the stage
+writes no snapshot, since the router run pass by pass writes the block
+only at its end. In run r12, alone on the machine with 40 GB of swap and
+the stock schedule, the first pass took 44 min 46 s and the whole route
+3 h 17 min (runs/r12.rst); `make flow` from an empty build folder took 4
+h 45 min, and 5 h 3 min in run r13 with more swap traffic. The ECO of
+swaps alone took about 2 minutes in run r13, the recovery with its final
+report 42 minutes, the whole sign-off run 1 h 1 min at 10 cores and the
+views 12 minutes, so `make signoff` from a clean checkout comes to about
+seven hours (run r5's sign-off run took 2 h 41 min, most of it in a
+routing check that had markers to confirm).
 
 The host matters. On a host of 2.0 GHz Xeon cores (run r14,
 runs/r14.rst), synthesis to global routing took 2 h 8 min against 79
 minutes, and the router's first pass 1 h 37 min at 20.7 CPU hours
 against 45 min at 9.3, with up to 24.6 GB in swap. There `make signoff`
-would take about eleven hours, longer than a working session, so the
-route has to go on from its snapshots in a later session.
+would take about eleven hours, longer than a working session.
