@@ -174,24 +174,33 @@ export GDS_ALLOW_EMPTY  = fakeram_.*
 # Detailed routing
 # ---------------------------------------------------------------------------
 # The router works on clips of global-route cells, each with a 2 um halo
-# of its surroundings, in batches of up to 1,024 clips, and keeps every
-# clip's data until its batch has been written back. Its memory therefore
-# follows the number and the size of a batch's clips, not the threads:
-# the stock schedule's first pass, with clips of 7 by 7 cells, held 22 GB
-# at 10% and 40 GB at 20% at six, eight and twelve threads, the same with
-# jemalloc or a fixed glibc mmap threshold (runs r4, r5), and peaked at
-# 47.8 GB (runs r5, r15), more than a 48 GB machine has. The route stage
-# therefore starts the router with -single_step_dr, which stops after
-# pin access and track assignment, and route_passes.tcl then runs the
-# router's own schedule pass by pass, with clips of ROUTE_FIRST_CLIP
-# cells in the three passes that route every clip. The stage stops before
-# it starts when memory and swap together fall short of ROUTE_MEMORY_GB
-# (route_setup.tcl).
+# of its surroundings, one colour of a checkerboard at a time, in batches
+# of up to 1,024 clips, and keeps every clip's data until its batch has
+# been written back. Its memory follows the area of the clips that a
+# batch holds, halos included (0.54 to 0.65 MB per um2 in runs r5 and
+# r16), not the threads: 40 GB at 20% of the stock first pass at six,
+# eight and twelve threads, the same with jemalloc or a fixed glibc mmap
+# threshold (runs r4, r5). With the stock clips of 7 cells a batch holds
+# 1,024 clips, each 8 um across with its halo, and the pass peaked at
+# 47.8 GB (runs r5, r15), more than a 48 GB machine has. Smaller clips
+# make it worse, since their halos weigh more (clips of 5: 33 GB at 10%
+# of the first pass and 45 GB at 60%, run r16). Larger clips make it
+# better: with clips of 14 a batch holds the 290 clips of one colour, 12
+# um across with their halos. Run r16 then peaked at 37.4 GB in passes 0
+# to 2 and at 39.7 GB in the route as a whole, in pass 3 (stock clips,
+# 4,950 markers to repair).
+# The route stage therefore starts the router with -single_step_dr,
+# which stops after pin access and track assignment, and
+# route_passes.tcl then runs the router's own schedule pass by pass,
+# with clips of ROUTE_FIRST_CLIP cells in the three passes that route
+# every clip. The stage stops before it starts when memory and swap
+# together fall short of ROUTE_MEMORY_GB (route_setup.tcl): that peak
+# and 10% more.
 export DETAILED_ROUTE_ARGS   = -single_step_dr -drc_report_iter_step 5 -verbose 1
 export PRE_DETAIL_ROUTE_TCL  = $(HOOK_DIR)/route_setup.tcl
 export POST_DETAIL_ROUTE_TCL = $(HOOK_DIR)/route_passes.tcl
-export ROUTE_FIRST_CLIP      = 5
-export ROUTE_MEMORY_GB       = 40
+export ROUTE_FIRST_CLIP      = 14
+export ROUTE_MEMORY_GB       = 44
 
 # The platform has no antenna diode (GRT-0246), so repair after detailed
 # routing could only route again, once per round.

@@ -1,6 +1,6 @@
 # ===========================================================================
 # route_passes.tcl
-# The router's passes one by one, with smaller clips where every clip is
+# The router's passes one by one, with larger clips where every clip is
 # routed
 # ===========================================================================
 
@@ -20,10 +20,11 @@
 #
 # Two things differ from the router's own run of the same schedule.
 # * Passes 0 to 2 rip up and route every clip that they visit, and the
-#   first visits all of them, so their batches are the largest. They take
-#   clips of ROUTE_FIRST_CLIP cells in place of 7, with offsets that put
-#   each pass's clip edges on other cells. The later passes keep the
-#   stock clips; they visit only clips that hold markers.
+#   first visits all of them, so their batches hold the most clips. They
+#   take clips of ROUTE_FIRST_CLIP cells in place of 7: larger clips
+#   put fewer clips, and so fewer halos, in a batch (config.mk, section
+#   Detailed routing). Their offsets scale the stock ones. The later
+#   passes keep the stock clips; they visit only clips that hold markers.
 # * The router widens the clips of its later passes by 2 cells after a
 #   pass that found a clip congested. That flag is not visible from Tcl,
 #   so every later pass keeps the size that the schedule gives it.
@@ -129,13 +130,14 @@ proc crsic_route_memory {} {
   return [format "%.1f GB resident, peak %.1f GB" $gb(VmRSS) $gb(VmHWM)]
 }
 
-# offsets of the first three passes for each clip size: each pass's clip
-# edges fall on other global-route cells than the other two passes'
-set first_offsets {4 {0 -1 -3} 5 {0 -2 -4} 6 {0 -2 -4} 7 {0 -2 -5}}
+# The first three passes' offsets scale the stock ones (0, -2 and -5 for
+# clips of 7), so that each pass's clip edges fall on other cells than
+# the other two passes'. The router itself widens clips up to 25 cells.
 set first_clip $::env(ROUTE_FIRST_CLIP)
-if {![dict exists $first_offsets $first_clip]} {
-  error "route_passes.tcl: ROUTE_FIRST_CLIP is $first_clip, not one of [dict keys $first_offsets]"
+if {![string is integer -strict $first_clip] || $first_clip < 3 || $first_clip > 25} {
+  error "route_passes.tcl: ROUTE_FIRST_CLIP is '$first_clip', not a clip size of 3 to 25 cells"
 }
+set first_offsets [list 0 [expr {-round($first_clip * 2 / 7.0)}] [expr {-round($first_clip * 5 / 7.0)}]]
 
 # the router's own limit on the pass count (64 unless the variable is set)
 set last_pass 64
@@ -152,7 +154,7 @@ foreach row $schedule {
   lassign $row size offset maze drc marker fixed decay mode follow
   if {$pass <= 2} {
     set size $first_clip
-    set offset [lindex [dict get $first_offsets $first_clip] $pass]
+    set offset [lindex $first_offsets $pass]
   }
   set drc    [crsic_route_cost $drc]
   set marker [crsic_route_cost $marker]

@@ -35,6 +35,14 @@ on one pin and each on its pending row: one filter path misses setup by
 ps. Both need a buffer or a resize with a router pass over the block,
 which was not run. The views and the project's own checks pass.
 
+Run r16 (runs/r16.rst) ran the same RTL and flow inputs on a machine
+with 47.2 GB of memory and no swap, with the route stage of today: the
+router's schedule pass by pass, with clips of 14 cells in its first three
+passes. Its global route equals run r15's; its route ended with no
+marker after eight passes (2 h 48 min) at a peak of 39.7 GB, where the
+stock schedule had needed 47.8 GB and swap. Its later stages were not
+recorded, so it is not a layout of record.
+
 Run r13 (runs/r13.rst) was the layout of the frozen RTL a2d62f8. Its
 whole sign-off run failed on setup (-7.4 ps before its ECO), 26 data
 pins and 5 clock pins over their slew limits, and the grid and IR checks.
@@ -207,11 +215,14 @@ Open:
   and 26 data pins up to 337.4 ps) are gone in run r15.
 * Release 1.0, which `signoff run --release` allows only with nothing
   pending.
-* The route stage's pass-by-pass schedule (clips of 5 cells in the first
-  three passes, flow/route_passes.tcl) has not yet routed a whole block:
-  its peak memory, its pass count and its markers are not measured, and
-  `make signoff` has not yet run to its end on a machine without swap.
-  The ECO's router pass (ECO_BUFFERS=1) still runs the stock schedule
+* `make signoff` on a machine without swap: in run r16 the route stage
+  ran to no marker within memory (39.7 GB peak of 47.2 GB), but the
+  whole command has not yet run to its end there: the ECO, the recovery,
+  the views and the whole sign-off run after the route were not recorded
+  (runs/r16.rst). The peak rests on one route: a route with more markers
+  left after pass 2 holds more clips in pass 3, which keeps the stock
+  clips.
+* The ECO's router pass (ECO_BUFFERS=1) still runs the stock schedule
   with clips of 7 cells and needs swap on a 48 GB machine.
 * The status queue needs 13 entries, not 25 (design review DR-22); 12
   entries of 49 bits never fill. The change waits for the next run.
@@ -272,7 +283,10 @@ placement, which runs without its timing-driven mode and is legalized
 for the early sign-off checks (lock, placement, exceptions, constrained,
 sdc) and the floorplan check (scripts/check_floorplan.py). Continuous
 integration (`.ci/run` in a clean clone, with an empty home folder)
-passed in 35 min 41 s on commit af5dd8c (on a 2.0 GHz Xeon host), in 26
+passed in 27 min 27 s on commit bf7da29 (beside the flow's placement on
+the same machine; the commits after it change the route stage and the
+documents, which it does not run), in 35 min 41 s on commit af5dd8c (on
+a 2.0 GHz Xeon host), in 26
 min 40 s on commit 053cc01, in 21 min 58 s on commit
 1a014a2 beside a flow run on the same machine, and in 24 min 32 s on
 commit 5b42805 (earlier, with placement
@@ -306,24 +320,29 @@ goes on from the first stage that changed.
 ## Host requirements
 
 Detailed routing runs alone at 14 threads and needs the most memory. The
-router works on clips of global-route cells, each with a 2 um halo, in
-batches of up to 1,024 clips, and keeps every clip's data until its
-batch is written back, so its memory follows the number and the size of
-a batch's clips and does not shrink with fewer threads. With the stock
-schedule's clips of 7 by 7 cells, the first pass peaked at 47.9 GB on
-run r7's layout and at 47.8 GB in runs r5 and r15, more than a 48 GB
-machine has: those runs needed swap. The route stage therefore runs the
-router's own schedule pass by pass (flow/route_passes.tcl, started by
--single_step_dr in DETAILED_ROUTE_ARGS), with clips of 5 by 5 cells
-(ROUTE_FIRST_CLIP) in the first three passes, which route every clip;
-the later passes keep the stock clips and visit only clips with markers.
-It stops with a plain message before it starts unless memory and swap
-together reach ROUTE_MEMORY_GB, 40 GB (flow/route_setup.tcl). The peak
-of this schedule has not yet been measured on a whole route; until it
-is, 40 GB is an estimate from the clips' areas with their halos (0.73 of
-the stock clips' area). `make swap` (as root) adds a 40 GB swap file at
-/var/cache/swapfile for a machine with less memory. The other stages run
-at 8 threads and need under 8 GB.
+router works on clips of global-route cells, each with a 2 um halo, one
+colour of a checkerboard at a time in batches of up to 1,024 clips, and
+keeps every clip's data until its batch is written back, so its memory
+follows the area of a batch's clips with their halos and does not shrink
+with fewer threads. With the stock schedule's clips of 7 by 7 cells, the
+first pass peaked at 47.9 GB on run r7's layout and at 47.8 GB in runs
+r5 and r15, more than a 48 GB machine has: those runs needed swap, and
+`make signoff` stopped at the route stage's memory check on machines
+without it. The route stage now runs the router's own schedule pass by
+pass (flow/route_passes.tcl, started by -single_step_dr in
+DETAILED_ROUTE_ARGS), with clips of 14 by 14 cells (ROUTE_FIRST_CLIP) in
+the first three passes, which route every clip; a batch then holds only
+the 290 clips of one colour. The later passes keep the stock clips and
+visit only clips with markers. In run r16 (runs/r16.rst), on a machine
+with 47.2 GB and no swap, the route ended with no marker after eight
+passes in 2 h 48 min and peaked at 39.7 GB (in pass 3, with stock clips
+and 4,950 markers to repair; 37.4 GB in passes 0 to 2), leaving at least
+6.8 GB of the machine free; clips of 5 cells had made it worse (45 GB at
+60% of the first pass, stopped). The stage stops with a plain message
+before it starts unless memory and swap together reach ROUTE_MEMORY_GB,
+44 GB, that peak and 10% more (flow/route_setup.tcl). `make swap` (as root) adds a 40 GB swap file
+at /var/cache/swapfile for a machine with less memory. The other stages
+run at 8 threads and need under 7 GB (run r16).
 
 A route stopped part way starts again from the global route: the stage
 writes no snapshot, since the router run pass by pass writes the block
