@@ -37,6 +37,7 @@ each run is the .rst file of its name, with its layout picture.
    r13   swap ECO     +5.6       0         +5.2       0          0        not read 42,773
    r14   route, it. 1 -24.7      -0.440    no miss    0          50,479   not read 42,773
    r15   GDS          -5.3       -0.020    +1.8       0          0        not read 43,384
+   r16   GDS          -13.3      -0.039    -2.2       0          0        not read 43,384
    ===== ============ ========== ========= ========== ========== ======== ======== ===========
 
 Cells are the placed standard cells without taps and fill. Area is the
@@ -86,7 +87,11 @@ record was written. r15 is `make signoff` of the repaired RTL on the flow
 of commit fd8bb1d from an empty build folder (runs/r15.rst): its figures
 are the flow's final report before the ECO, hold at FF, its DRC count is
 the router's markers after its sixth and last pass, and its area is the
-flow's design area. r3's cell count after
+flow's design area. r16 routes r15's global route again with the route
+stage run pass by pass, clips of 14 cells in its first three passes,
+on a machine without swap (runs/r16.rst): its figures are the flow's
+final report before the ECO, hold at FF, and its DRC count is the
+router's markers after its eighth and last pass. r3's cell count after
 the tree is the
 detailed placer's count less the taps; its placed figures were +2.1 ps,
 195.6k cells and 39,291 um2.

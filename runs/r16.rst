@@ -148,17 +148,52 @@ keeps the stock clips, so its peak could be higher.
 
    Run r16 after detailed routing (5_route.odb).
 
-5 What was not run
-==================
+5 Finish
+========
 
 The finish stage first ran right after the route, under the same `make
-signoff`, and was broken at its start: `flow/stages.sh sync`, run by
-hand to read the stamps while that stage ran, removed its results (sync
-removes every stage after the last current one, and the finish stage had
-no stamp yet), and its DEF write failed. That `make signoff` was stopped
-there, and a new `make signoff` kept synthesis to the route by their
-stamps and ran the finish stage again. XXX
+signoff`, and broke at its start: `flow/stages.sh sync`, run by hand to
+read the stamps while that stage ran, removed its results (sync removes
+every stage after the last current one, and the finish stage had no
+stamp yet), and its DEF write failed. That `make signoff` was stopped, and
+a new one kept synthesis to the route by their stamps and ran the finish
+stage again (01:48 to 02:04). Its report, with the flow's own parasitics
+and margins (10 to 13 ps worse than sign-off in run r13), reads as below
+against run r15's.
+
+.. table:: Final report, runs r15 and r16
+
+   ============================== ============== ==============
+   Figure                         r15            r16
+   ============================== ============== ==============
+   worst setup (ps)               -5.3           -13.3
+   setup TNS (ns)                 -0.020         -0.039
+   setup endpoints under 0        7              6
+   worst hold (ps)                +1.8           -2.2
+   slew, capacitance, fanout      not read       0, 0, 0
+   design area (um2)              43,384         43,384
+   ============================== ============== ==============
+
+.. code-block:: text
+
+   Startpoint: out_ready (input port clocked by clk)
+   Endpoint: u_egress.out_data[77]$_DFFE_PP_
+     u_egress.out_data[77]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)   1295.88
+                                -13.34   slack (VIOLATED)
+   Startpoint: scan_in[7] (input port clocked by clk)
+   Endpoint: u_window.port1_tone0[39]$_DFF_P_ (min)
+                                 -2.19   slack (VIOLATED)
+
+The other route moves the worst setup path from the in_data inputs to
+out_ready's path into the egress registers, behind a clock-gate copy,
+and leaves one hold miss on a scan input. The ECO's Vt swaps, which
+repaired such misses in runs r13 and r15, were running when this record
+was written.
+
+6 What was not run
+==================
 
 The ECO, the leakage recovery, the hand-off views, the project's own
-checks and the whole sign-off run of this layout were not recorded. The
-figures of record stay run r15's.
+checks and the whole sign-off run of this layout were not recorded: the
+second `make signoff` was still in the ECO when this record was written.
+The figures of record stay run r15's.

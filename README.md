@@ -40,8 +40,10 @@ with 47.2 GB of memory and no swap, with the route stage of today: the
 router's schedule pass by pass, with clips of 14 cells in its first three
 passes. Its global route equals run r15's; its route ended with no
 marker after eight passes (2 h 48 min) at a peak of 39.7 GB, where the
-stock schedule had needed 47.8 GB and swap. Its later stages were not
-recorded, so it is not a layout of record.
+stock schedule had needed 47.8 GB and swap. Its final report reads
+-13.3 ps of setup at SS and -2.2 ps of hold at FF with the flow's own
+parasitics (run r15: -5.3 and +1.8 ps); its ECO, recovery and sign-off
+run were not recorded, so it is not a layout of record.
 
 Run r13 (runs/r13.rst) was the layout of the frozen RTL a2d62f8. Its
 whole sign-off run failed on setup (-7.4 ps before its ECO), 26 data
