@@ -186,14 +186,34 @@ against run r15's.
 
 The other route moves the worst setup path from the in_data inputs to
 out_ready's path into the egress registers, behind a clock-gate copy,
-and leaves one hold miss on a scan input. The ECO's Vt swaps, which
-repaired such misses in runs r13 and r15, were running when this record
-was written.
+and leaves one hold miss on a scan input.
 
-6 What was not run
+6 ECO
+=====
+
+The ECO (flow/eco.tcl) read the routed block with its extracted SPEF at
+each corner and kept 15 Vt swaps. In its reading (7_eco.rpt), setup
+meets, filter path u_filter.g_square[5].square_in[23] included (+3.25
+ps; run r15's open setup row is that endpoint at -1.96 ps), and one scan
+input's hold path still misses by 1.17 ps, with no swap left on it. The
+clock slew search found the pin of run r15's open slew row again, 118.4
+ps at SS behind the BUFx8 of clknet_2_3_0_clk_regs. With ECO_BUFFERS = 0
+the block was written with its swaps alone, four items left.
+
+.. code-block:: text
+
+   == Vt swaps kept: 15 cells
+   worst slack max 3.25
+   worst slack min -1.17
+   u_window.port1_tone0[39]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  269.76  268.59   -1.17 (VIOLATED)
+   u_memory_control.g_est[0].u_buffer.write_pointer$_SDFF_PN0_/CLK  118.4 ps  net clknet_2_3_0_clk_regs
+   ECO_BUFFERS is 0: the routed block is written with its swaps alone, 4 items left
+
+7 What was not run
 ==================
 
-The ECO, the leakage recovery, the hand-off views, the project's own
-checks and the whole sign-off run of this layout were not recorded: the
-second `make signoff` was still in the ECO when this record was written.
+The leakage recovery, the hand-off views, the project's own checks and
+the whole sign-off run of this layout were not recorded: the second
+`make signoff` was in the recovery when this record was written. Whether
+sign-off finds the hold miss that the ECO reads was therefore not seen.
 The figures of record stay run r15's.
