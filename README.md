@@ -328,9 +328,8 @@ keeps every clip's data until its batch is written back, so its memory
 follows the area of a batch's clips with their halos and does not shrink
 with fewer threads. With the stock schedule's clips of 7 by 7 cells, the
 first pass peaked at 47.9 GB on run r7's layout and at 47.8 GB in runs
-r5 and r15, more than a 48 GB machine has: those runs needed swap, and
-`make signoff` stopped at the route stage's memory check on machines
-without it. The route stage now runs the router's own schedule pass by
+r5 and r15, more than a 48 GB machine has: those runs needed swap. The
+route stage therefore runs the router's own schedule pass by
 pass (flow/route_passes.tcl, started by -single_step_dr in
 DETAILED_ROUTE_ARGS), with clips of 14 by 14 cells (ROUTE_FIRST_CLIP) in
 the first three passes, which route every clip; a batch then holds only
@@ -342,9 +341,11 @@ and 4,950 markers to repair; 37.4 GB in passes 0 to 2), leaving at least
 6.8 GB of the machine free; clips of 5 cells had made it worse (45 GB at
 60% of the first pass, stopped). The stage stops with a plain message
 before it starts unless memory and swap together reach ROUTE_MEMORY_GB,
-44 GB, that peak and 10% more (flow/route_setup.tcl). `make swap` (as root) adds a 40 GB swap file
-at /var/cache/swapfile for a machine with less memory. The other stages
-run at 8 threads and need under 7 GB (run r16).
+44 GB, that peak and 10% more (flow/route_setup.tcl). `make swap` (as
+root) adds a 40 GB swap file at /var/cache/swapfile for a machine with
+less memory. The stages before the router run at 8 threads and needed
+under 7 GB in run r16; the memory of the recovery and of the whole
+sign-off run was not measured on a machine without swap.
 
 A route stopped part way starts again from the global route: the stage
 writes no snapshot, since the router run pass by pass writes the block
