@@ -219,9 +219,11 @@ Open:
   pending.
 * `make signoff` on a machine without swap: in run r16 the route stage
   ran to no marker within memory (39.7 GB peak of 47.2 GB), but the
-  whole command has not yet run to its end there: the ECO, the recovery,
-  the views and the whole sign-off run after the route were not recorded
-  (runs/r16.rst). The peak rests on one route: a route with more markers
+  whole command has not yet run to its end there: the finish stage and
+  the ECO ran, but the recovery, the views and the whole sign-off run
+  were not recorded (runs/r16.rst). In the ECO's reading, r16's layout
+  meets setup and misses hold by 1.17 ps on one scan input; sign-off did
+  not judge it. The peak rests on one route: a route with more markers
   left after pass 2 holds more clips in pass 3, which keeps the stock
   clips.
 * The ECO's router pass (ECO_BUFFERS=1) still runs the stock schedule
