@@ -287,9 +287,9 @@ placement, which runs without its timing-driven mode and is legalized
 for the early sign-off checks (lock, placement, exceptions, constrained,
 sdc) and the floorplan check (scripts/check_floorplan.py). Continuous
 integration (`.ci/run` in a clean clone, with an empty home folder)
-passed in 27 min 27 s on commit bf7da29 (beside the flow's placement on
-the same machine; the commits after it change the route stage and the
-documents, which it does not run), in 35 min 41 s on commit af5dd8c (on
+passed in 21 min 43 s on commit c0e3fae (beside run r16's recovery on
+the same machine; the one commit after it changes this file alone), in
+27 min 27 s on commit bf7da29, in 35 min 41 s on commit af5dd8c (on
 a 2.0 GHz Xeon host), in 26
 min 40 s on commit 053cc01, in 21 min 58 s on commit
 1a014a2 beside a flow run on the same machine, and in 24 min 32 s on
