@@ -87,7 +87,8 @@ record was written. r15 is `make signoff` of the repaired RTL on the flow
 of commit fd8bb1d from an empty build folder (runs/r15.rst): its figures
 are the flow's final report before the ECO, hold at FF, its DRC count is
 the router's markers after its sixth and last pass, and its area is the
-flow's design area. r16 routes r15's global route again with the route
+flow's design area. r16 rebuilds r15's flow, with a global-route report
+equal to r15's, and routes it with the route
 stage run pass by pass, clips of 14 cells in its first three passes,
 on a machine without swap (runs/r16.rst): its figures are the flow's
 final report before the ECO, hold at FF, and its DRC count is the

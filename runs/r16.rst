@@ -32,8 +32,8 @@ check, which asked for 40 GB then.
 2 Synthesis to global routing
 =============================
 
-The global-route report is run r15's to the last digit, so the route
-starts from run r15's layout.
+The global-route report is run r15's to the last digit; whether the
+databases are identical was not compared.
 
 .. code-block:: text
 

@@ -36,14 +36,16 @@ ps. Both need a buffer or a resize with a router pass over the block,
 which was not run. The views and the project's own checks pass.
 
 Run r16 (runs/r16.rst) ran the same RTL and flow inputs on a machine
-with 47.2 GB of memory and no swap, with the route stage of today: the
+with 47.2 GB of memory and no swap, with the current route stage: the
 router's schedule pass by pass, with clips of 14 cells in its first three
-passes. Its global route equals run r15's; its route ended with no
+passes. Its global-route report equals run r15's; its route ended with no
 marker after eight passes (2 h 48 min) at a peak of 39.7 GB, where the
 stock schedule had needed 47.8 GB and swap. Its final report reads
 -13.3 ps of setup at SS and -2.2 ps of hold at FF with the flow's own
-parasitics (run r15: -5.3 and +1.8 ps); its ECO, recovery and sign-off
-run were not recorded, so it is not a layout of record.
+parasitics (run r15: -5.3 and +1.8 ps). After its ECO of Vt swaps,
+setup meets in the ECO's reading and one scan input's hold path misses
+by 1.17 ps; its recovery and sign-off run were not recorded, so it is
+not a layout of record.
 
 Run r13 (runs/r13.rst) was the layout of the frozen RTL a2d62f8. Its
 whole sign-off run failed on setup (-7.4 ps before its ECO), 26 data
