@@ -21,11 +21,11 @@ stages=(synth floorplan place cts grt route finish)
 
 # results of each stage, as globs in RESULTS
 declare -A results=(
-  [synth]="1_*"
+  [synth]="1_* clock_period.txt mem.json"
   [floorplan]="2_*"
   [place]="3_*"
   [cts]="4_*"
-  [grt]="5_1_* route.guide"
+  [grt]="5_1_* route.guide updated_clks.sdc"
   [route]="5_2_* 5_3_* 5_route.* maze.log"
   [finish]="6_*"
 )
