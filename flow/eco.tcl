@@ -404,6 +404,96 @@ eco_note [format "\n== %d pins over their slew or capacitance limit: %d drivers 
     [llength $electrical] [dict size $drivers] $undone [llength [census_electrical_violators $eco_reports]]]
 
 # ---------------------------------------------------------------------------
+# Hold by the capture clock
+# ---------------------------------------------------------------------------
+# A hold miss with no swap left on its data path is taken on the clock
+# side. The clock cells that serve the capture register alone (from its
+# clock pin back to the first net with other loads) get a faster Vt,
+# nearest the register first, so that this register alone is clocked a
+# few picoseconds earlier and the wires stay. A swap that moves another
+# endpoint under its margin, or a port register further than the aim
+# from the ports' mean, is taken back.
+proc eco_own_clock_cells {clock_pin} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } elseif {[$other isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![info exists ::clock_cell([$driver getName])]} break
+    lappend cells $driver
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [$driver findITerm A] }
+  }
+  return $cells
+}
+
+proc eco_worse {before after skip} {
+  dict for {key slack} $after {
+    if {$key in $skip} continue
+    set margin [lindex $::eco_margins([lrange $key 0 1]) 0]
+    set floor [expr {[dict exists $before $key] ? min($margin, [dict get $before $key]) : $margin}]
+    if {$slack < $floor - 0.1} { return $key }
+  }
+  return ""
+}
+
+foreach check [concat $setup_checks $hold_checks] {
+  set eco_margins([lrange $check 0 1]) [lindex $check 2]
+}
+set all_checks [concat $setup_checks $hold_checks]
+
+eco_note "\n== hold by the capture clock"
+set clock_swaps [dict create]
+dict for {key slack} [eco_misses $hold_checks] {
+  lassign $key corner min_max pin_name
+  set end_pin [get_pins $pin_name]
+  set register [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
+  set clock_pin [get_pins "[$register getName]/CLK"]
+  set clock_name [get_full_name $clock_pin]
+  set margin $eco_margins([list $corner $min_max])
+  foreach inst [eco_own_clock_cells $clock_pin] {
+    set name [$inst getName]
+    while {1} {
+      set slack [get_property $end_pin slack_min]
+      if {$slack >= $margin} break
+      set master [[$inst getMaster] getName]
+      set twin [census_vt_twin $master faster]
+      if {$twin eq ""} break
+      set before [eco_misses $all_checks]
+      eco_swap $name $twin
+      set after [eco_misses $all_checks]
+      set worse [eco_worse $before $after [list $key]]
+      set gained [expr {[get_property $end_pin slack_min] - $slack}]
+      set skew_ok 1
+      if {[dict exists $arrivals $clock_name]} {
+        set offset [expr {[get_property $clock_pin arrival_max_rise] - $mean}]
+        set skew_ok [expr {abs($offset) <= $port_skew_aim}]
+      }
+      if {$worse ne "" || $gained <= 0 || !$skew_ok} {
+        eco_swap $name $master
+        eco_note [format "%s: %s -> %s taken back (%s)" $name $master $twin \
+            [expr {$worse ne "" ? "moves $worse" : ($skew_ok ? "no gain" : "port skew")}]]
+        break
+      }
+      if {![dict exists $clock_swaps $name]} { dict set clock_swaps $name $master }
+      eco_note [format "%s: %s -> %s for %s, hold %+.2f ps" $name $master $twin $pin_name \
+          [get_property $end_pin slack_min]]
+    }
+  }
+}
+eco_note "clock cells swapped: [dict size $clock_swaps]"
+if {[dict size $clock_swaps]} {
+  eco_timing "after the clock-side swaps"
+}
+
+# ---------------------------------------------------------------------------
 # Edits beyond the swaps
 # ---------------------------------------------------------------------------
 # Buffers, resizing and new wires are used only for what the swaps left.
