@@ -38,6 +38,7 @@ each run is the .rst file of its name, with its layout picture.
    r14   route, it. 1 -24.7      -0.440    no miss    0          50,479   not read 42,773
    r15   GDS          -5.3       -0.020    +1.8       0          0        not read 43,384
    r16   GDS          -13.3      -0.039    -2.2       0          0        not read 43,384
+   r17   sign-off     +3.6       0         -2.2       0          0        not read 43,384
    ===== ============ ========== ========= ========== ========== ======== ======== ===========
 
 Cells are the placed standard cells without taps and fill. Area is the
@@ -92,7 +93,12 @@ equal to r15's, and routes it with the route
 stage run pass by pass, clips of 14 cells in its first three passes,
 on a machine without swap (runs/r16.rst): its figures are the flow's
 final report before the ECO, hold at FF, and its DRC count is the
-router's markers after its eighth and last pass. r3's cell count after
+router's markers after its eighth and last pass. r17 is `make signoff`
+of commit 0e3d78f on a machine without swap, which kept r16's stages by
+their stamps and ran the ECO, the recovery and the whole sign-off run
+(runs/r17.rst): its figures are the sign-off run's on the recovered
+layout, setup at SS and hold at FF, and its DRC count is the sign-off
+routing check's. r3's cell count after
 the tree is the
 detailed placer's count less the taps; its placed figures were +2.1 ps,
 195.6k cells and 39,291 um2.
