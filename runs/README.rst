@@ -39,6 +39,7 @@ each run is the .rst file of its name, with its layout picture.
    r15   GDS          -5.3       -0.020    +1.8       0          0        not read 43,384
    r16   GDS          -13.3      -0.039    -2.2       0          0        not read 43,384
    r17   sign-off     +3.6       0         -2.2       0          0        not read 43,384
+   r18   sign-off     +3.6       0         +2.9       0          0        not read 43,384
    ===== ============ ========== ========= ========== ========== ======== ======== ===========
 
 Cells are the placed standard cells without taps and fill. Area is the
@@ -98,7 +99,9 @@ of commit 0e3d78f on a machine without swap, which kept r16's stages by
 their stamps and ran the ECO, the recovery and the whole sign-off run
 (runs/r17.rst): its figures are the sign-off run's on the recovered
 layout, setup at SS and hold at FF, and its DRC count is the sign-off
-routing check's. r3's cell count after
+routing check's. r18 is the same on commit 34fc626, whose ECO also
+swaps clock cells for hold (runs/r18.rst), with figures of the same
+kind. r3's cell count after
 the tree is the
 detailed placer's count less the taps; its placed figures were +2.1 ps,
 195.6k cells and 39,291 um2.
