@@ -86,9 +86,9 @@ eco_timing "before the edits"
 # Setup and hold misses are first repaired by swapping cells of their data
 # paths to a faster or slower Vt of the same footprint. The flavours share
 # every LEF shape (scripts/vt_masters.tcl), so the wires stay as they are.
-# The clock network keeps its masters. One flavour step is taken to change
-# a cell's delay by a quarter, and each pass swaps the slowest cells of a
-# path until that covers its deficit.
+# Clock cells are left to the steps below. One flavour step is taken to
+# change a cell's delay by a quarter, and each pass swaps the slowest cells
+# of a path until that covers its deficit.
 set swap_share  0.25
 set swap_passes 8
 set setup_checks [list [list slow max $::env(ECO_SETUP_MARGIN)]]
