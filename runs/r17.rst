@@ -42,18 +42,18 @@ gave the figures below in its own reading.
 
 .. table:: Recovery, run r17 (recover.tcl's reading)
 
-   =========================== ============ ============
-   Figure                      before       after
-   =========================== ============ ============
-   SLVT share of cells         7.2%         2.7%
-   RVT share of cells          69.9%        88.2%
-   leakage at TT (mW)          1.353        1.179
-   leakage at SS (mW)          3.703        2.422
-   worst setup at SS (ps)      +3.25        +3.55
-   worst hold at SS / FF (ps)  +1.10 / -1.17 +1.08 / -1.19
-   worst hold at TT (ps)       +0.41        +0.39
-   pins over slew or cap       0            0
-   =========================== ============ ============
+   =========================== =============== ===============
+   Figure                      before          after
+   =========================== =============== ===============
+   SLVT share of cells         7.2%            2.7%
+   RVT share of cells          69.9%           88.2%
+   leakage at TT (mW)          1.353           1.179
+   leakage at SS (mW)          3.703           2.422
+   worst setup at SS (ps)      +3.25           +3.55
+   worst hold at SS / FF (ps)  +1.10 / -1.17   +1.08 / -1.19
+   worst hold at TT (ps)       +0.41           +0.39
+   pins over slew or cap       0               0
+   =========================== =============== ===============
 
 The leakage figures include the SRAMs' typical view and are estimates.
 

@@ -67,18 +67,18 @@ the 5 ps margin but met, and the clock pin of the pending slew row.
 
 .. table:: Recovery, run r18 (recover.tcl's reading)
 
-   =========================== ============ ============
-   Figure                      before       after
-   =========================== ============ ============
-   SLVT share of cells         7.2%         2.7%
-   RVT share of cells          69.9%        88.2%
-   leakage at TT (mW)          1.353        1.180
-   leakage at SS (mW)          3.704        2.422
-   worst setup at SS (ps)      +3.25        +3.55
-   worst hold at SS / FF (ps)  +6.70 / +4.16 +11.22 / +3.91
-   worst hold at TT (ps)       +8.32        +8.44
-   pins over slew or cap       0            0
-   =========================== ============ ============
+   =========================== =============== ===============
+   Figure                      before          after
+   =========================== =============== ===============
+   SLVT share of cells         7.2%            2.7%
+   RVT share of cells          69.9%           88.2%
+   leakage at TT (mW)          1.353           1.180
+   leakage at SS (mW)          3.704           2.422
+   worst setup at SS (ps)      +3.25           +3.55
+   worst hold at SS / FF (ps)  +6.70 / +4.16   +11.22 / +3.91
+   worst hold at TT (ps)       +8.32           +8.44
+   pins over slew or cap       0               0
+   =========================== =============== ===============
 
 The leakage figures include the SRAMs' typical view and are estimates.
 
