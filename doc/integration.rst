@@ -17,13 +17,12 @@ west and sends the cleaned serving pilots with the serving channel
 estimate on a 256-bit egress stream to the east (the interface
 specification, sections 3 and 4). The chip contains four instances.
 
-The block is not signed off. The layout of record is that of run r15:
-the RTL of commit df6bb55 on the flow of commit fd8bb1d, routed with no
-router marker, with the ECO's Vt swaps and the leakage recovery. Its
-whole sign-off run on the recovered layout (configuration of commit
-b311a5a) ends in SIGNOFF OPEN with one setup endpoint and one clock pin
-open. Every figure below that comes from a run will change with the
-final layout. The open items are listed in section 7.
+The block is not signed off. The layout of record is that of run r18,
+``make signoff`` of commit 34fc626: routed with no router marker, with
+the ECO's Vt swaps and the leakage recovery. Its whole sign-off run on
+the recovered layout ends in SIGNOFF OPEN with one clock pin open. Every
+figure below that comes from a run will change with the final layout.
+The open items are listed in section 7.
 
 2 Outline and pins
 ==================
@@ -33,7 +32,7 @@ final layout. The open items are listed in section 7.
 
 The outline below was sized from run r3's synthesis of the frozen RTL
 a2d62f8 (the block specification, section 7, recorded by commit 1500972).
-Every later RTL keeps it, and the layout of run r15 has it.
+Every later RTL keeps it, and the layout of run r18 has it.
 
 .. table:: Outline
 
@@ -41,12 +40,12 @@ Every later RTL keeps it, and the layout of run r15 has it.
    Item                  Value
    ===================== =================================================
    die                   314.118 x 224.370 um (1.400:1), origin at 0, 0
-   die area              70,478.7 um2 (run r15)
+   die area              70,478.7 um2
    core                  310.338 x 221.670 um (821 rows, 5,747 sites),
                          68,792.6 um2
    core offset           1.890 um from the west and east die edges, 1.350 um
                          from the south and north edges
-   utilization           54.3% at floorplan, 63.1% in the layout of run r15
+   utilization           54.3% at floorplan, 63.1% in the layout of run r18
    ===================== =================================================
 
 2.2 Pins
@@ -142,21 +141,19 @@ The Liberty views are written from a layout with its clock tree built and
 the clock propagated. Their setup, hold and clock-to-output arcs are
 referred to the clk pin and include the tree's insertion delay, which the
 timing model also carries as clock tree path arcs on clk. The figures
-below come from the clock report (scripts/clock_report.tcl) on run r13's
-recovered layout, with its extracted parasitics. On run r15's recovered
-layout the same report placed the 431 port registers -22.6 to +12.5 ps
-around their mean at SS. Its other figures were not recorded.
+below come from the clock report (scripts/clock_report.tcl) on run r18's
+recovered layout, with its extracted parasitics.
 
-.. table:: Clock insertion delay, run r13
+.. table:: Clock insertion delay, run r18
 
    ============================= ==========================================
    Item                          Value
    ============================= ==========================================
-   registers at SS               353.7 to 457.3 ps, mean 418.6 ps
-   registers at FF               204.4 to 271.5 ps, mean 237.9 ps
-   SRAM clock pins at SS         36.7 to 55.8 ps before the mean (aim 60 ps)
-   431 port registers at SS      -23.1 to +17.5 ps around their mean
-   431 port registers at FF      -10.2 to +15.0 ps around their mean
+   registers at SS               360.5 to 445.2 ps, mean 408.9 ps
+   registers at FF               206.5 to 254.1 ps, mean 232.3 ps
+   SRAM clock pins at SS         40.0 to 59.6 ps before the mean (aim 60 ps)
+   431 port registers at SS      -26.9 to +9.5 ps around their mean
+   431 port registers at FF      -10.7 to +6.2 ps around their mean
    ============================= ==========================================
 
 4 Reset and scan
@@ -208,22 +205,16 @@ the first cycle with scan_en high until that reset has acted.
    Item               Value
    ================== ======================================================
    chains             16
-   flops              31,438 in the RTL of commit a2d62f8 (run r7), 1,225
-                      more in the RTL of commit df6bb55
-   chain length       1,964 and 1,965 flops for RTL a2d62f8 (run r5's
-                      routed netlist, commit 774ec3e, and run r7, flow of
-                      commit 52d1105)
+   flops              32,401 in the layout of run r18
+   chain length       2,025 and 2,026 flops (run r18)
    order              by clock net, each group walked in 10 um columns,
-                      nearest group next (flow of commit 52d1105 on)
+                      nearest group next
    chain ends         a register that drives an output port, one of 16
-                      out_data registers (flow of commit fb4dd9b on)
-   chain ends, run r5 chains cut in 16 west-to-east bands, ending on
-                      ordinary flops
+                      out_data registers
    ================== ======================================================
 
-Chain order, end registers and lengths of the final layout will come from
-its netlist. The scan shift simulation passed through all 16 chains of
-run r15's recovered layout, but its chain lengths were not recorded.
+The scan shift simulation (scripts/scan_shift.sh) passed through all 16
+chains of run r18's recovered layout.
 
 5 Power
 =======
@@ -262,11 +253,11 @@ for each SRAM (the block specification, section 7). This limit is the
 share of the chip's budget that each instance takes. The chip's drop
 budget itself is not given in the block's documents. The figures below
 are sign-off's, with the bench's workload activity on the final netlist
-and each rail fed at its supply pins, on run r15's recovered layout. All
+and each rail fed at its supply pins, on run r18's recovered layout. All
 three are estimates, because the SRAMs have only a typical view (section
 6.3).
 
-.. table:: Power and IR drop, run r15
+.. table:: Power and IR drop, run r18
 
    ====================== ================================ ===================
    Figure                 Value                            Note
@@ -286,7 +277,9 @@ The views are written from the final database of the flow. After the
 flow to GDS, ``make`` runs two more stages on the routed block. The ECO
 (flow/eco.tcl, ``make eco``) repairs setup and hold by Vt swaps, each
 to a faster or slower flavour of the same footprint, so that the wires
-stay as they are. Buffers for clock slew, early port registers, data
+stay as they are. A hold miss with no swap left on its data path is
+repaired by faster flavours of the clock cells that serve its register
+alone. Buffers for clock slew, early port registers, data
 slew and the timing misses that remain need a router pass over the
 whole block and run only with ECO_BUFFERS=1. The leakage recovery
 (flow/recover.tcl, ``make recover``) then swaps cells with slack to a
@@ -294,8 +287,9 @@ slower Vt of the same footprint, within the ECO's margins, and moves no
 cell. ``make`` finally writes the views from the recovered database and
 checks them against it (``make views``). ``make signoff`` runs all of
 these stages, the whole sign-off run and the project's checks on the
-recovered layout. In run r15 the ECO made 11 swaps and the recovery
-raised RVT from 69.9% to 88.4% of the cells (runs/r15.rst).
+recovered layout. In run r18 the ECO made 15 swaps on data paths and 3
+on the clock cells of one scan input's register, and the recovery raised
+RVT from 69.9% to 88.2% of the cells (runs/r18.rst).
 
 6.2 Views
 ---------
@@ -333,9 +327,9 @@ clock port's driver to every arc. The views are listed below.
    ============ ======== ====================================================
 
 scan_en is held by case analysis in func and has no arcs in the Liberty
-views. No view of a final layout exists. The views of run r15's recovered
-layout were written and checked by ``make views`` and were lost with its
-databases. ``make signoff`` writes them again.
+views. No view of a final layout exists. The views of run r18's recovered
+layout were written and checked by ``make views``. They are build results
+and are not kept, so ``make signoff`` writes them again.
 
 6.3 Estimates
 -------------
@@ -362,23 +356,22 @@ and are estimates.
 7 Open items
 ============
 
-The whole sign-off run on run r15's recovered layout (configuration of
-commit b311a5a) ends in SIGNOFF OPEN with 26 checks passed, among them
-routing, DRC, LVS, grid, IR, electrical and port skew. The open items
-below are those pending in the sign-off configuration and in the block
-overview.
+The whole sign-off run on run r18's recovered layout ends in SIGNOFF
+OPEN with 26 checks passed, among them routing, DRC, LVS, grid, IR,
+electrical, port skew, and setup and hold in both modes at every corner.
+The open items below are those pending in the sign-off configuration and
+in the block overview.
 
 .. table:: Open items
 
    ========== ================================================================
    Item       State
    ========== ================================================================
-   setup      one filter path 1.96 ps short at SS, on SLVT cells
-   clock slew 1 of 32,401 clock pins over the 60 ps limit at TT, 99.5 ps,
+   clock slew 1 of 32,401 clock pins over the 60 ps limit at TT, 101.0 ps,
               behind an upper tree BUFx8
-   release    not made, since two items are open
+   release    not made, since one item is open
    ========== ================================================================
 
-Hold passes at every corner in both modes (+1.9 ps at FF on run r15's
+Hold passes at every corner in both modes (+2.9 ps at FF on run r18's
 recovered layout), so the top can count on the 0 ps minimum input delay
 of section 3.2.
