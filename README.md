@@ -23,8 +23,8 @@ and release 1.0 has not been made.
 
 The figures of record come from run r18 (runs/r18.rst), `make signoff` of
 commit 34fc626 on a machine with 15 cores, 47.2 GB of memory and no
-swap. Its stages from synthesis to the finished route are run r16's on
-the same kind of machine, kept because their inputs' contents are
+swap. Its stages from synthesis to the finish stage are run r16's, made
+on the same kind of machine and kept because their inputs' contents are
 unchanged. The ECO, the leakage recovery, the hand-off views, the
 project's own checks and the whole sign-off run ran in r18. The router
 ended with no marker. The whole sign-off run on the recovered layout
