@@ -92,8 +92,8 @@ Closed:
   pending list and a comment of flow/eco.tcl.
 * `make signoff` runs to its end on a machine with 47.2 GB of memory and
   no swap: the route within 39.7 GB (run r16), and the ECO, recovery,
-  views, own checks and sign-off run within 33.1 GB (runs r17 and
-  r18).
+  views, own checks and sign-off run within 33.1 GB (run r18, sampled
+  every 20 s).
 
 Open:
 
