@@ -82,14 +82,15 @@ Closed:
   census, utilization and the clock report. The hand-off views were
   written and checked by `make views`.
 * `make test` (continuous integration, `.ci/run` with an empty HOME in a
-  clean clone) passed on commit b10d5df in 30 min 20 s, beside run r18's
-  recovery and sign-off run on the same machine. It ran the model tests,
+  clean clone) passed on commit e6a3807 in 26 min 33 s, alone on the
+  machine, and on commit b10d5df in 30 min 20 s, beside run r18's
+  recovery and sign-off run. It ran the model tests,
   `signoff run --only lock,design,bench,coverage,mutants` (lock not
   applicable without the locked limits beside the clone, and mutants
   with the one known survivor, which scripts/mutant_equiv.sh proves
   equivalent), the flow through global placement, the early checks and
-  the floorplan check. Later commits change documents, run records, the
-  pending list and a comment of flow/eco.tcl.
+  the floorplan check. The commits after e6a3807 change this file
+  alone.
 * `make signoff` runs to its end on a machine with 47.2 GB of memory and
   no swap: the route within 39.7 GB (run r16), and the ECO, recovery,
   views, own checks and sign-off run within 33.1 GB (run r18, sampled
