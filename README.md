@@ -82,15 +82,13 @@ Closed:
   census, utilization and the clock report. The hand-off views were
   written and checked by `make views`.
 * `make test` (continuous integration, `.ci/run` with an empty HOME in a
-  clean clone) passed on commit e6a3807 in 26 min 33 s, alone on the
-  machine, and on commit b10d5df in 30 min 20 s, beside run r18's
-  recovery and sign-off run. It ran the model tests,
-  `signoff run --only lock,design,bench,coverage,mutants` (lock not
-  applicable without the locked limits beside the clone, and mutants
-  with the one known survivor, which scripts/mutant_equiv.sh proves
-  equivalent), the flow through global placement, the early checks and
-  the floorplan check. The commits after e6a3807 change this file
-  alone.
+  clean clone) passed on commit cb82cb7 in 29 min 0 s, alone on the
+  machine, with the lock check comparing the locked limits (pass). It
+  ran the model tests, `signoff run --only
+  lock,design,bench,coverage,mutants` (mutants with the one known
+  survivor, which scripts/mutant_equiv.sh proves equivalent), the flow
+  through global placement, the early checks and the floorplan check.
+  The commit after cb82cb7 changes this file alone.
 * `make signoff` runs to its end on a machine with 47.2 GB of memory and
   no swap: the route within 39.7 GB (run r16), and the ECO, recovery,
   views, own checks and sign-off run within 33.1 GB (run r18, sampled
